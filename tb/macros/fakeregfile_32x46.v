@@ -1,0 +1,38 @@
+// ===========================================================================
+// fakeregfile_32x46.v  behavioural model of the 32x46 two-port macro
+// ===========================================================================
+
+module fakeregfile_32x46 (
+    output reg  [45:0] rdata_out,
+    input  wire [4:0]  raddr_in,
+    input  wire        ren_in,
+    input  wire [45:0] wdata_in,
+    input  wire [4:0]  waddr_in,
+    input  wire        wen_in,
+    input  wire [45:0] wmask_in,
+    input  wire        rclk,
+    input  wire        wclk
+);
+
+    reg [45:0] mem [0:31];
+
+    // Write under the bit mask
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+        end
+    end
+
+    // A read without ren_in, or of the word written at the same edge, returns
+    // unknown data, so that a design relying on either shows it in simulation.
+    always @(posedge rclk) begin
+        if (!ren_in) begin
+            rdata_out <= {46{1'bx}};
+        end else if (wen_in && (waddr_in == raddr_in)) begin
+            rdata_out <= {46{1'bx}};
+        end else begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+endmodule
