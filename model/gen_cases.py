@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  Writes the testbench cases from the reference model
+# =============================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import btrx_model as model
+
+SAMPLE_RATE = 1062.5e6
+OUTPUT_RATE = SAMPLE_RATE / 32
+CENTRE = 2437e6
+PERIOD = 4096
+
+CHANNEL_A = 17
+CHANNEL_B = 42
+
+# Each cfg write is given 64 ns on average after the standard start, about
+# twice what a write through the clk_d4 handshake takes.
+START_TIME = 300_000
+WRITE_TIME = 64_000
+CFG_MARGIN = 1_000_000
+
+# Register offsets
+CTRL = 0x010
+BK_THRESH = 0x028
+LMS_STEP = 0x030
+TBL_SEL = 0x040
+TBL_INDEX = 0x044
+TBL_DATA0 = 0x048
+TBL_DATA1 = 0x04C
+TBL_CMD = 0x050
+WRITE_WORD = 2
+
+THRESHOLD = 1024
+
+# The reset step (6) lets the canceller move a near tone by up to 3 dB under a
+# strong blocker, so the cases set a step two binary places finer.
+STEP = 8
+
+
+# -----------------------------------------------------------------------------
+# Channel plan and tables
+# -----------------------------------------------------------------------------
+
+def channel_offset(channel):
+    return 2402e6 + 1e6 * channel - CENTRE
+
+
+def increment(channel):
+    return round(channel_offset(channel) / SAMPLE_RATE * 2**32) & model.MASK32
+
+
+def lowpass(cutoff, window, gain):
+    """40 s18 taps, cutoff in Hz at 33.2 MS/s, DC gain exactly gain."""
+    position = np.arange(model.CHF_TAPS) - (model.CHF_TAPS - 1) / 2
+    ideal = np.sinc(2 * cutoff / OUTPUT_RATE * position) * window(model.CHF_TAPS)
+    taps = np.round(ideal / ideal.sum() * gain * 65536).astype(int)
+    taps[model.CHF_TAPS // 2] += gain * 65536 - taps.sum()
+    assert np.abs(taps).max() < 1 << 17
+    return [int(t) for t in taps]
+
+
+COEFS = {
+    0: lowpass(0.6e6, np.hamming, 2),
+    1: lowpass(0.8e6, np.blackman, 2),
+}
+
+
+# -----------------------------------------------------------------------------
+# Stimulus
+# -----------------------------------------------------------------------------
+
+def tone_bin(frequency):
+    return round(frequency / SAMPLE_RATE * PERIOD)
+
+
+# frequency in Hz (snapped to the period), amplitude in LSB, phase in radians
+TONES = [
+    (channel_offset(CHANNEL_A) + 0.10e6, 250, 0.3),
+    (channel_offset(CHANNEL_A) + 2.95e6, 800, 1.1),
+    (channel_offset(CHANNEL_B) + 0.26e6, 250, 2.0),
+    (channel_offset(CHANNEL_B) - 3.10e6, 650, 2.7),
+]
+INVALID = [777, 2048, 2049]
+
+
+def stimulus():
+    n = np.arange(PERIOD)
+    signal = np.zeros(PERIOD, dtype=complex)
+    for frequency, amplitude, phase in TONES:
+        signal += amplitude * np.exp(1j * (2 * np.pi * tone_bin(frequency) * n / PERIOD + phase))
+    i = np.round(signal.real).astype(np.int64)
+    q = np.round(signal.imag).astype(np.int64)
+    assert max(np.abs(i).max(), np.abs(q).max()) <= 2047
+    valid = np.ones(PERIOD, dtype=np.int64)
+    valid[INVALID] = 0
+    return valid, i, q
+
+
+# -----------------------------------------------------------------------------
+# Configuration writes
+# -----------------------------------------------------------------------------
+
+def tuning_word(inc, coef_set, step):
+    return inc | (coef_set << 32) | (step << 35)
+
+
+def cfg_writes(tuning, weight_channels, coefs):
+    writes = []
+
+    # tuning words
+    writes.append((TBL_SEL, 0))
+    for channel, (inc, coef_set, step) in tuning.items():
+        word = tuning_word(inc, coef_set, step)
+        writes += [(TBL_INDEX, channel), (TBL_DATA0, word & model.MASK32),
+                   (TBL_DATA1, word >> 32), (TBL_CMD, WRITE_WORD)]
+
+    # canceller weights
+    writes += [(TBL_DATA0, 0), (TBL_DATA1, 0)]
+    for macro in range(4):
+        writes.append((TBL_SEL, 1 + macro))
+        for channel in weight_channels:
+            writes += [(TBL_INDEX, channel), (TBL_CMD, WRITE_WORD)]
+
+    # channel-filter coefficients
+    for slice_ in range(model.CHF_TAPS // 8):
+        writes.append((TBL_SEL, 5 + slice_))
+        for coef_set, taps in coefs.items():
+            for tap in range(8):
+                writes += [(TBL_INDEX, 8 * coef_set + tap),
+                           (TBL_DATA0, taps[8 * slice_ + tap] & 0x3FFFF),
+                           (TBL_CMD, WRITE_WORD)]
+
+    writes += [(BK_THRESH, THRESHOLD), (LMS_STEP, STEP), (CTRL, 1)]
+    return writes
+
+
+def first_hop_edge(writes):
+    ready = START_TIME + WRITE_TIME * len(writes) + CFG_MARGIN
+    return model.first_bt_after(ready)
+
+
+def edge_for_stamp(target):
+    """Earliest clk_bt edge whose hop lands at or after sample target."""
+    edge = max(0, (model.adc_time(model.SAMPLE0_EDGE + target) - model.BT_FIRST) // model.BT_PERIOD - 4)
+    while model.landing_stamp(edge) < target:
+        edge += 1
+    return edge
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def plan_workload():
+    tuning = {CHANNEL_A: (increment(CHANNEL_A), 0, model.NOMINAL_STEP),
+              CHANNEL_B: (increment(CHANNEL_B), 1, model.NOMINAL_STEP)}
+    writes = cfg_writes(tuning, [CHANNEL_A, CHANNEL_B], COEFS)
+    first = first_hop_edge(writes)
+    start = (model.landing_stamp(first) + 64) // 32 * 32 + 32
+    length = 10 * PERIOD
+    hops = [(first, CHANNEL_A), (edge_for_stamp(start + length // 2), CHANNEL_B)]
+    return tuning, COEFS, writes, hops, start, length
+
+
+def plan_hops():
+    tuning = {CHANNEL_A: (increment(CHANNEL_A), 0, model.NOMINAL_STEP),
+              CHANNEL_B: (increment(CHANNEL_B), 0, model.NOMINAL_STEP)}
+    coefs = {0: COEFS[0]}
+    writes = cfg_writes(tuning, [CHANNEL_A, CHANNEL_B], coefs)
+    first = first_hop_edge(writes)
+    start = (model.landing_stamp(first) + 64) // 32 * 32 + 32
+    length = 4 * PERIOD
+
+    # Back-to-back B and A land inside one 32-sample frame, so B's tag never
+    # reaches u5; the third strobe finds its slot pending and is dropped.
+    edge = edge_for_stamp(start + 3000)
+    while True:
+        stamps = [hop.stamp for hop in model.retune_timing([(edge, 0), (edge + 1, 0)])]
+        if stamps[0] // 32 == stamps[1] // 32 and stamps[0] % 32 != 31:
+            break
+        edge += 1
+    hops = [(first, CHANNEL_A),
+            (edge, CHANNEL_B), (edge + 1, CHANNEL_A), (edge + 2, 5),
+            (edge_for_stamp(start + 6500), CHANNEL_B),
+            (edge_for_stamp(start + 10000), CHANNEL_A),
+            (edge_for_stamp(start + 13000), CHANNEL_B)]
+    return tuning, coefs, writes, hops, start, length
+
+
+CASES = {"workload": plan_workload, "hops": plan_hops}
+
+
+def build(name):
+    tuning, coefs, writes, hops, start, length = CASES[name]()
+    valid, i, q = stimulus()
+
+    # converter samples from sample 0
+    tail = 32 * 512
+    total = start + length + tail
+    all_valid = np.ones(total, dtype=np.int64)
+    all_i = np.zeros(total, dtype=np.int64)
+    all_q = np.zeros(total, dtype=np.int64)
+    played = np.arange(length) % PERIOD
+    all_valid[start:start + length] = valid[played]
+    all_i[start:start + length] = i[played]
+    all_q[start:start + length] = q[played]
+
+    # landings, which must not depend on the pipeline delay
+    timing = model.retune_timing(hops)
+    for delay in range(1, 1024, 4):
+        again = model.retune_timing(hops, farrow_delay=delay)
+        assert [hop.stamp for hop in again] == [hop.stamp for hop in timing]
+    landings = [(hop.stamp, hop.channel) for hop in timing if hop.taken]
+    assert all(stamp < start + length for stamp, _ in landings)
+    assert landings[0][0] < start
+
+    config = model.Config(tuning, coefs, {CHANNEL_A: list(model.ZERO_WEIGHTS),
+                                          CHANNEL_B: list(model.ZERO_WEIGHTS)},
+                          bk_thresh=THRESHOLD, lms_step=STEP)
+    result = model.simulate(all_valid, all_i, all_q, landings, config)
+
+    # expected words between the first and last non-zero one
+    words = [output.word for output in result.y]
+    nonzero = [index for index, word in enumerate(words) if word]
+    assert nonzero and nonzero[-1] < len(words) - 64
+    expect = words[nonzero[0]:nonzero[-1] + 1]
+
+    stamps = []
+    last = 0
+    for hop in timing:
+        last = hop.stamp if hop.taken else last
+        stamps.append(last)
+    invalid = int(np.sum(all_valid == 0))
+    meta = [len(writes), PERIOD, start, length, len(hops), len(expect), invalid] + stamps
+
+    files = {
+        "meta.hex": [f"{word:08x}" for word in meta],
+        "cfg.hex": [f"{address:03x}{data:08x}" for address, data in writes],
+        "adc.hex": [f"{(v << 24) | ((a & 0xFFF) << 12) | (b & 0xFFF):07x}" for v, a, b in zip(valid, i, q)],
+        "hops.hex": [f"{edge:08x}{channel:02x}" for edge, channel in hops],
+        "expect.hex": [f"{word:08x}" for word in expect],
+    }
+    return files, result, timing
+
+
+def write_case(folder, files):
+    os.makedirs(folder, exist_ok=True)
+    for name, lines in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    for name in args.cases:
+        files, result, timing = build(name)
+        write_case(os.path.join(args.out, name), files)
+        stamps = ", ".join(str(hop.stamp) if hop.taken else "dropped" for hop in timing)
+        print(f"{name}: {len(files['cfg.hex'])} writes, {len(files['expect.hex'])} words, landings {stamps}")
+
+
+if __name__ == "__main__":
+    main()
