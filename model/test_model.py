@@ -73,14 +73,11 @@ def test_vectoring_accuracy():
 # -----------------------------------------------------------------------------
 
 def test_stage_dc_gains():
-    value = 700
-    x = model.make_stream(np.full(256, value), np.full(256, -value))
+    level_in = np.full(256, 700)
     for stage in (model.hb1, model.hb2, model.hb3, model.dec4, model.dec5):
-        y = stage(x)
-        assert len(y) == len(x) // 2
-        assert np.all(y.i[16:] == 2 * x.i[-1])
-        assert np.all(y.q[16:] == 2 * x.q[-1])
-        x = model.make_stream(np.full(256, value), np.full(256, -value))
+        y = stage(model.make_stream(level_in, -level_in))
+        assert len(y) == len(level_in) // 2
+        assert np.all(y.i[16:] == 1400) and np.all(y.q[16:] == -1400)
 
 
 def test_halfband_shape():
