@@ -146,6 +146,13 @@ module retune_tb;
     integer  expect_landings = 1;
     reg      check_latency = 1'b1;
     integer  expected_edge;
+    integer  late_edges = 0;
+
+    // with the random synchronizer a toggle may be taken one edge late
+    initial begin
+        if ($test$plusargs("late_sync"))
+            late_edges = 1;
+    end
 
     // landing monitor, sampled away from the edges
     reg land_valid_seen = 1'b0;
@@ -161,7 +168,7 @@ module retune_tb;
                 expected_edge = take_d1[land_count] + 3;
                 if (land_edge_last + 1 > expected_edge)
                     expected_edge = land_edge_last + 1;
-                if (check_latency && (d4_count - 1) != expected_edge)
+                if (check_latency && ((d4_count - 1) < expected_edge || (d4_count - 1) > expected_edge + late_edges))
                     fail("landing not at D4 or one cycle after the previous one");
                 if ((d4_count - 1) < take_d1[land_count] + 3)
                     fail("landing before D4");
