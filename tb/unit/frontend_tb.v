@@ -471,6 +471,13 @@ module frontend_tb;
     // Sequence
     // -----------------------------------------------------------------------
 
+    // A hang fails the test
+    initial begin
+        #40_000_000;
+        $display("frontend_tb FAIL: time-out");
+        $finish;
+    end
+
     integer run;
 
     initial begin

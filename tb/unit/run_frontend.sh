@@ -19,6 +19,6 @@ iverilog -g2005 -s frontend_tb -o "$work/sim.vvp" \
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" 2>&1 | { grep -v 'sorry: ifnone' || true; }
 
-vvp -n "$work/sim.vvp" "+vectors=$work/vectors" > "$work/sim.log"
+timeout 900 vvp -n "$work/sim.vvp" "+vectors=$work/vectors" > "$work/sim.log"
 cat "$work/sim.log"
 grep -q '^frontend_tb PASS$' "$work/sim.log"
