@@ -2,11 +2,7 @@
 # =============================================================================
 # frontend_vectors.py  stimulus and expected streams for frontend_tb
 # =============================================================================
-"""Writes the converter stimulus, the landings and the expected streams m, u1
-to u5 of the reference model for two runs separated by a reset.
-
-Usage: frontend_vectors.py OUTDIR [SEED]
-"""
+"""Usage: frontend_vectors.py OUTDIR [SEED]"""
 
 import os
 import sys

@@ -1,5 +1,5 @@
 // ===========================================================================
-// icg_model.v  LVT clock gate name mapped onto the kit's RVT cell model
+// icg_model.v  LVT clock gate mapped onto the kit's RVT model
 // ===========================================================================
 
 // The kit ships Verilog models of the RVT cells only. The LVT cell has the
