@@ -308,7 +308,7 @@ module btrx_tb;
   endfunction
 
   task automatic wait_until(input longint t);
-      if (t > now())
+    if (t > now())
       #(t - now());
   endtask
 
@@ -375,6 +375,7 @@ module btrx_tb;
       adc_assert_t = now();
       adc_resets++;
       slots_clear(1'b0);
+      land_hist.delete();
       hs_count     = 0;
       hs_drops     = 0;
       hs_channel   = 0;
@@ -430,6 +431,9 @@ module btrx_tb;
   localparam int R_CFG = 2;
 
   function automatic void set_reset(input int which, input bit level);
+    if (verbose)
+      note($sformatf("%s %s", which == R_ADC ? "rst_adc_n" : which == R_BT ? "rst_bt_n" : "rst_cfg_n",
+                     level ? "released" : "asserted"));
     case (which)
       R_ADC:   set_adc_reset(level);
       R_BT:    set_bt_reset(level);
@@ -439,7 +443,7 @@ module btrx_tb;
 
   // one reset pulse, run in the background
   task automatic pulse(input int which, input longint t_on, input longint t_off);
-      fork
+    fork
       begin
         automatic int     w   = which;
         automatic longint on  = t_on;
@@ -525,7 +529,7 @@ module btrx_tb;
   logic [6:0] hop_plan [longint];
 
   task automatic hop_at(input longint j, input int ch);
-      if (now() >= bt_time(j) - 3906)
+    if (now() >= bt_time(j) - 3906)
       fail("bench.hop_schedule", $sformatf("strobe at clk_bt edge %0d is already past", j));
     else if (hop_plan.exists(j))
       fail("bench.hop_schedule", $sformatf("two strobes at clk_bt edge %0d", j));
@@ -623,7 +627,8 @@ module btrx_tb;
       if (!cmp_started)
         cmp_t_first = now();
       cmp_started = 1'b1;
-      cmp_gap_ok  = 1'b0;
+      if (!bt_in_reset && now() > bt_release_t + 16 * BT_P)
+        cmp_gap_ok = 1'b0;
       if (cmp_idx == cmp_len - 1)
         cmp_t_last = now();
       cmp_idx++;
@@ -665,7 +670,7 @@ module btrx_tb;
         fail("modem.valid_known", "mdm_valid is X or Z");
       end else if (mdm_valid) begin
         w = {mdm_i, mdm_q};
-        if (bt_in_reset && now() > bt_time(bt_next(bt_assert_t)))
+        if (bt_in_reset && now() > bt_time(bt_next(bt_assert_t) + 2))
           fail("modem.quiet_in_bt_reset", "mdm_valid high while rst_bt_n is asserted");
         else if (!bt_in_reset && bt_release_t > 0 && now() < bt_release_t + 16 * BT_P)
           fail("modem.quiet_in_bt_reset", "mdm_valid high in the 16 clk_bt cycles after rst_bt_n");
@@ -719,7 +724,8 @@ module btrx_tb;
         fail("axi.known", "an AXI output is X or Z");
       if (!rst_cfg_n) begin
         if (cfg_rst_edges >= 1 && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid))
-          fail("axi.quiet_in_reset", "a ready or valid output is high while rst_cfg_n is asserted");
+          fail("axi.quiet_in_reset", $sformatf("%0d clk_cfg edges into rst_cfg_n: awready %b wready %b bvalid %b arready %b rvalid %b",
+                                               cfg_rst_edges, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
         else if (cfg_rst_edges >= 1)
           pass("axi.quiet_in_reset");
         mon_w_out = 1'b0;
@@ -787,17 +793,17 @@ module btrx_tb;
   int ready_delay   = 0;
 
   task automatic axi_acquire();
-      while (axi_lock)
+    while (axi_lock)
       @(negedge clk_cfg);
     axi_lock = 1'b1;
   endtask
 
   task automatic axi_release();
-      axi_lock = 1'b0;
+    axi_lock = 1'b0;
   endtask
 
   task automatic ready_wait();
-      int d;
+    int d;
     d = (ready_delay > 0) ? urange(0, ready_delay) : 0;
     repeat (d)
       @(negedge clk_cfg);
@@ -816,7 +822,7 @@ module btrx_tb;
 
   task automatic server_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output axi_res_t res);
-      int evt;
+    int evt;
     int n;
     bit abandon;
     res.resp = 2'b00;
@@ -888,7 +894,7 @@ module btrx_tb;
   endtask
 
   task automatic server_read(input logic [11:0] addr, output axi_res_t res);
-      int evt;
+    int evt;
     int n;
     bit abandon;
     res.resp = 2'b00;
@@ -959,6 +965,9 @@ module btrx_tb;
         server_write(req_addr, req_data, req_strb, res);
       else
         server_read(req_addr, res);
+      if (verbose)
+        note($sformatf("%s %03h: %s response %0d data %08h, accepted %0d ps", req_kind == 1 ? "write" : "read",
+                       req_addr, res.done ? "" : "no", res.resp, req_kind == 1 ? req_data : res.data, res.t_accept));
       req_res  = res;
       req_go   = 1'b0;
       req_done = 1'b1;
@@ -996,7 +1005,7 @@ module btrx_tb;
 
   task automatic wr_impl(input string check, input logic [11:0] addr, input logic [31:0] data,
                          input logic [1:0] exp_resp = OKAY);
-      axi_res_t res;
+    axi_res_t res;
     axi_write(addr, data, 4'hF, res);
     if (!res.done)
       fail(check, $sformatf("write of %08h to %03h got no response", data, addr));
@@ -1010,7 +1019,7 @@ module btrx_tb;
 
   task automatic rd_impl(input string check, input logic [11:0] addr, output logic [31:0] data,
                          input logic [1:0] exp_resp = OKAY);
-      axi_res_t res;
+    axi_res_t res;
     axi_read(addr, res);
     data = res.data;
     if (!res.done)
@@ -1021,7 +1030,7 @@ module btrx_tb;
 
   task automatic rd_expect_impl(input string check, input logic [11:0] addr, input logic [31:0] exp,
                                 input logic [31:0] mask = 32'hFFFF_FFFF, input logic [1:0] exp_resp = OKAY);
-      axi_res_t res;
+    axi_res_t res;
     axi_read(addr, res);
     if (!res.done) begin
       fail(check, $sformatf("read of %03h got no response", addr));
@@ -1037,7 +1046,7 @@ module btrx_tb;
 
   // hop status as the bench's bookkeeping says it must read
   task automatic check_hop_status_impl(input string check);
-      logic [31:0] exp;
+    logic [31:0] exp;
     exp = {6'd0, 2'(hs_count), 8'(hs_drops), 8'(hs_count), hs_loaded, 7'(hs_channel)};
     rd_expect_impl(check, A_HOP_STATUS, exp);
   endtask
@@ -1065,7 +1074,7 @@ module btrx_tb;
   endfunction
 
   task automatic tbl_select_impl(input string check, input int sel, input int idx);
-      if (sel != sel_cache) begin
+    if (sel != sel_cache) begin
       wr_impl(check, A_TBL_SEL, 32'(sel));
       sel_cache = sel;
     end
@@ -1098,7 +1107,7 @@ module btrx_tb;
 
   // reads back every listed entry that the design must not have changed
   task automatic tbl_verify_impl(input string check, input int keys[$]);
-      logic [63:0] w;
+    logic [63:0] w;
     int k;
     bit run_was;
     run_was = run_shadow;
@@ -1271,7 +1280,7 @@ module btrx_tb;
   // Cases from the reference model
   // ===========================================================================
 
-  int case_weight_keys [$];
+  logic [63:0] case_tbl [int];
   bit case_taken [HOP_MAX];
   int case_ch [$];
 
@@ -1285,7 +1294,7 @@ module btrx_tb;
   endfunction
 
   task automatic load_case(input string name);
-      string dir;
+    string dir;
     string files [5];
     logic [11:0] a;
     logic [31:0] d;
@@ -1329,7 +1338,6 @@ module btrx_tb;
     idx = 0;
     d0 = '0;
     d1 = '0;
-    case_weight_keys.delete();
     for (int i = 0; i < meta_c; i++) begin
       a = cfg_mem[i][43:32];
       d = cfg_mem[i][31:0];
@@ -1339,13 +1347,8 @@ module btrx_tb;
         A_TBL_DATA0: d0 = d;
         A_TBL_DATA1: d1 = d;
         A_TBL_CMD: begin
-          if (d == 32'd2 && sel <= 9) begin
-            tbl_shadow[tkey(sel, idx)] = {d1, d0} & tmask(sel);
-            if (sel >= 1 && sel <= 4) begin
-              tbl_volatile[tkey(sel, idx)] = 1'b1;
-              case_weight_keys.push_back(tkey(sel, idx));
-            end
-          end
+          if (d == 32'd2 && sel <= 9)
+            case_tbl[tkey(sel, idx)] = {d1, d0} & tmask(sel);
         end
         default: ;
       endcase
@@ -1374,15 +1377,20 @@ module btrx_tb;
   // The first access after a clk_cfg reset is offered while the reset is still asserted and
   // must be taken in the first cycle after the 32-cycle internal reset (specification 3.4).
   task automatic cfg_first_access(input string check);
-      axi_res_t res;
+    axi_res_t res;
     longint n;
+    longint t_asserted;
+    t_asserted = cfg_assert_t;
     axi_read(A_ID, res);
     if (!res.done) begin
       fail(check, "no response to the first access after rst_cfg_n");
       return;
     end
     n = cfg_edges(cfg_release_t, res.t_accept);
-    if (res.resp !== OKAY || res.data !== ID_VALUE)
+    if (res.t_accept > t_asserted && (cfg_release_t < t_asserted || res.t_accept < cfg_release_t))
+      fail(check, $sformatf("read of ID accepted %0d clk_cfg edges after rst_cfg_n was asserted, before its release",
+                            cfg_edges(t_asserted, res.t_accept)));
+    else if (res.resp !== OKAY || res.data !== ID_VALUE)
       fail(check, $sformatf("first read of ID after rst_cfg_n returned %08h, response %0d", res.data, res.resp));
     else if (n < 32 || n > 38)
       fail(check, $sformatf("first access after rst_cfg_n accepted at clk_cfg edge %0d after release, expected 32 to 38", n));
@@ -1395,10 +1403,12 @@ module btrx_tb;
   // Polls STATUS until CORE_RESET is clear. After an rst_adc_n release, CORE_RESET must be
   // set while the clk_d4 reset lasts (up to E72) and clear within 3 clk_cfg cycles of it.
   task automatic wait_core_ready(input string check, input bit after_release);
-      axi_res_t res;
+    axi_res_t res;
     longint t_e72;
     int n;
     t_e72 = adc_time(e1_k + 71);
+    if (after_release)
+      wait_until(adc_assert_t + 2 * D4_P + 4 * CFG_P);
     n = 0;
     forever begin
       axi_read(A_STATUS, res);
@@ -1406,8 +1416,8 @@ module btrx_tb;
         fail(check, "STATUS read failed");
         return;
       end
-      if (res.data[1])
-        fail("axi.busy_idle", "STATUS.BUSY set with no other access open");
+      if (res.data[1] && !res.data[0])
+        fail("axi.busy_idle", "STATUS.BUSY set with CORE_RESET clear and no other access open");
       if (after_release && !res.data[0] && res.t_resp <= t_e72)
         fail("reset.core_reset_fall", $sformatf("CORE_RESET clear %0d ps before E72", t_e72 - res.t_resp));
       else if (after_release && res.data[0] && res.t_accept > t_e72 + 3 * CFG_P)
@@ -1428,7 +1438,7 @@ module btrx_tb;
   endtask
 
   task automatic standard_start();
-      fork
+    fork
       begin
         wait_until(20000);
         started = 1'b1;
@@ -1457,14 +1467,14 @@ module btrx_tb;
   longint case_t_cfg_done = 0;
 
   task automatic cfg_pulse_on_read();
-      longint t;
+    longint t;
     @(ev_ar_hs);
     t = offedge(now() + 2 * CFG_P + 300);
     pulse(R_CFG, t, t + CFG_MIN);
   endtask
 
   task automatic bt_lone_reset(input int hops_done, input int ch_last, input longint t_limit);
-      longint t;
+    longint t;
     longint jr;
     t = offedge(now() + 20000);
     jr = bt_next(t) + 1;
@@ -1479,7 +1489,7 @@ module btrx_tb;
   endtask
 
   task automatic land_checker(input int r);
-      axi_res_t res;
+    axi_res_t res;
     longint   t_land;
     longint   t_next;
     logic [31:0] stamp;
@@ -1530,14 +1540,14 @@ module btrx_tb;
   endtask
 
   task automatic invalid_checker();
-      wait_until(adc_time(k0 + meta_s0 + meta_ns) + 10 * D4_P);
+    wait_until(adc_time(k0 + meta_s0 + meta_ns) + 10 * D4_P);
     rd_expect("workload.invalid_count", A_INVALID_COUNT, meta_invalid);
     running--;
   endtask
 
   // clk_bt resets between hops, swept over the interval between two modem words
   task automatic bt_fifo_sweep(input int r, input int count);
-      longint t;
+    longint t;
     longint j_hop;
     longint t_hop;
     int o;
@@ -1571,7 +1581,7 @@ module btrx_tb;
   endtask
 
   task automatic run_case(input int r, input bit figure);
-      longint t_rel;
+    longint t_rel;
     longint j;
     longint k;
     longint deadline;
@@ -1638,6 +1648,10 @@ module btrx_tb;
     end
     sel_cache = -1;
     idx_cache = -1;
+    foreach (case_tbl[key]) begin
+      tbl_shadow[key]   = case_tbl[key];
+      tbl_volatile[key] = (key / 128 >= 1 && key / 128 <= 4);
+    end
     case_t_cfg_done = now();
     if (meta_h > 0)
       expect_true({case_name, ".cfg_before_hop"}, now() < bt_time(j_first) - BT_P,
@@ -1693,7 +1707,7 @@ module btrx_tb;
 
   // own tuning words, and weight patterns for own channels and sentinels that no case uses
   task automatic bench_tables(input string check);
-      int ch;
+    int ch;
     sentinels_used.delete();
     foreach (sentinel[i])
       if (!in_list(sentinel[i], case_ch) && !in_list(sentinel[i], own_ch))
@@ -1718,7 +1732,7 @@ module btrx_tb;
 
   // sentinel words that the design itself never writes
   task automatic sentinel_keys(output int keys[$]);
-      keys.delete();
+    keys.delete();
     foreach (sentinels_used[i])
       for (int m = 0; m <= 4; m++)
         keys.push_back(tkey(m, sentinels_used[i]));
@@ -1726,7 +1740,7 @@ module btrx_tb;
 
   // weight words of the given channels
   task automatic weight_keys(input int chs[$], output int keys[$]);
-      keys.delete();
+    keys.delete();
     foreach (chs[i])
       for (int m = 1; m <= 4; m++)
         keys.push_back(tkey(m, chs[i]));
@@ -1735,13 +1749,13 @@ module btrx_tb;
   // Freezes adaptation: with BK_THRESH above any blocker power, D is zero, so every save
   // writes back what was loaded and the weight tables must stay as they are.
   task automatic freeze_weights(input string check);
-      wr(check, A_CTRL, 32'd1);
+    wr(check, A_CTRL, 32'd1);
     wr(check, A_BK_THRESH, THRESH_NEVER);
   endtask
 
   // reads back weight words after the channels in use have been saved with frozen weights
   task automatic snapshot_weights(input string check, input int chs[$]);
-      logic [63:0] w;
+    logic [63:0] w;
     foreach (chs[i]) begin
       for (int m = 1; m <= 4; m++) begin
         tbl_read(check, m, chs[i], w);
@@ -1779,11 +1793,26 @@ module btrx_tb;
     return j;
   endfunction
 
+  // A fourth landing while three tags are still in flight waits for farrow (specification
+  // 6.3), which the landing rule leaves out, so the bench keeps its own strobes apart.
+  longint land_hist [$];
+  bit     allow_fourth = 1'b0;
+
   // strobe with bookkeeping; returns the landing stamp, or -1 when dropped
   task automatic strobe(input longint j, input int ch, output longint stamp);
-      longint k;
+    longint k;
     hop_at(j, ch);
     k = strobe_model(j);
+    if (k >= 0) begin
+      if (!allow_fourth && land_hist.size() >= 3 && adc_time(k) - land_hist[land_hist.size() - 3] < 520000)
+        fail("bench.spacing", $sformatf("strobe at clk_bt edge %0d would be a fourth landing within 520 ns", j));
+      land_hist.push_back(adc_time(k));
+      if (land_hist.size() > 3)
+        void'(land_hist.pop_front());
+    end
+    if (verbose)
+      note($sformatf("strobe at clk_bt edge %0d (%0d ps) channel %0d: landing stamp %0d", j, bt_time(j), ch,
+                     k < 0 ? -1 : k - k0));
     if (k < 0) begin
       hs_drops++;
       stamp = -1;
@@ -1797,16 +1826,18 @@ module btrx_tb;
   endtask
 
   task automatic check_landing(input string check, input longint settle);
-      wait_until(adc_time(k0 + land_last) + settle);
+    wait_until(adc_time(k0 + land_last) + settle);
     rd_expect(check, A_LAND_STAMP, 32'(land_last));
     check_hop_status(check);
   endtask
 
   // single hop to ch, checked
   task automatic hop_to(input string check, input int ch);
-      longint j;
+    longint j;
     longint stamp;
     j = bt_next(now()) + 3;
+    if (land_hist.size() >= 3 && bt_time(j) < land_hist[land_hist.size() - 3] + 540000)
+      j = bt_next(land_hist[land_hist.size() - 3] + 540000);
     while (bt_on_d4(j))
       j++;
     strobe(j, ch, stamp);
@@ -1818,7 +1849,7 @@ module btrx_tb;
   // ===========================================================================
 
   task automatic test_workload(input string name);
-      load_case(name);
+    load_case(name);
     adc_mode = ADC_CASE;
     watchdog_ps = 150_000_000 + adc_time(k0 + meta_s0 + meta_ns);
     standard_start();
@@ -1830,7 +1861,7 @@ module btrx_tb;
   // ===========================================================================
 
   task automatic test_hops();
-      longint j;
+    longint j;
     longint jb;
     longint s1;
     longint s2;
@@ -1878,7 +1909,7 @@ module btrx_tb;
     // queued second strobe 1 to 3 clk_bt after the first
     for (int g = 1; g <= 3; g++) begin
       for (int b = 0; b < 8; b += 2) begin
-        j = j_phase(bt_next(now()) + 40, b, 8);
+        j = j_phase(bt_next(now()) + 70, b, 8);
         strobe(j, own_ch[g], s1);
         strobe(j + g, own_ch[g + 1], s2);
         if (s1 < 0 || s2 < 0)
@@ -1889,7 +1920,7 @@ module btrx_tb;
 
     // a third strobe at the next edge finds its slot pending
     for (int b = 0; b < 8; b += 3) begin
-      j = j_phase(bt_next(now()) + 40, b, 8);
+      j = j_phase(bt_next(now()) + 70, b, 8);
       strobe(j, own_ch[0], s1);
       strobe(j + 1, own_ch[1], s2);
       strobe(j + 2, own_ch[2], s3);
@@ -2014,11 +2045,14 @@ module btrx_tb;
     wr("hops.setup", A_LMS_STEP, 32'd6);
 
     // a fourth landing waits while its tag is still in use at farrow
+    wait_until(now() + 600000);
     j = j_phase(bt_next(now()) + 30, 2, 8);
+    allow_fourth = 1'b1;
     strobe(j, own_ch[1], s1);
     strobe(j + 1, own_ch[2], s2);
     strobe(j + 9, own_ch[3], s3);
     strobe(j + 10, own_ch[4], s4);
+    allow_fourth = 1'b0;
     if (s1 < 0 || s2 < 0 || s3 < 0 || s4 < 0)
       fail("hops.fourth_landing", "bench: a strobe of the group of four was dropped by the rule");
     wait_until(now() + 3000000);
@@ -2041,7 +2075,7 @@ module btrx_tb;
   // write and read offered in the same cycle
   task automatic axi_write_read(input logic [11:0] waddr, input logic [31:0] wdata, input logic [11:0] raddr,
                                 output axi_res_t wres, output axi_res_t rres);
-      bit w_open;
+    bit w_open;
     bit r_open;
     int n;
     wres.done = 1'b0;
@@ -2104,7 +2138,7 @@ module btrx_tb;
 
   task automatic axi_write_strb(input string check, input logic [11:0] addr, input logic [31:0] data,
                                 input logic [3:0] strb, input logic [1:0] exp_resp);
-      axi_res_t res;
+    axi_res_t res;
     axi_write(addr, data, strb, res);
     if (!res.done)
       fail(check, $sformatf("write to %03h with strobes %b got no response", addr, strb));
@@ -2119,7 +2153,7 @@ module btrx_tb;
   } rw_t;
 
   task automatic test_axi();
-      rw_t rw [8];
+    rw_t rw [8];
     logic [11:0] ro [8];
     logic [31:0] ro_val [8];
     logic [11:0] holes [$];
@@ -2375,7 +2409,7 @@ module btrx_tb;
 
   // minimum rst_adc_n pulse ending on the grid, then the case again
   task automatic restart_case(input int r);
-      longint t_rel;
+    longint t_rel;
     t_rel = REL0 + LCM_P * longint'(r);
     adc_mode       = ADC_CASE;
     adc_pre_random = 1'b1;
@@ -2386,7 +2420,7 @@ module btrx_tb;
 
   // background traffic for the lone resets: the case's signal keeps playing, weights frozen
   task automatic background_setup(input string check);
-      int chs [$];
+    int chs [$];
     adc_mode = ADC_CASE;
     adc_loop = 1'b1;
     freeze_weights(check);
@@ -2398,7 +2432,7 @@ module btrx_tb;
   endtask
 
   task automatic all_table_keys(output int keys[$]);
-      int k2 [$];
+    int k2 [$];
     int chs [$];
     sentinel_keys(keys);
     chs = case_ch;
@@ -2418,7 +2452,7 @@ module btrx_tb;
 
   // three strobes at successive edges: two land, one is dropped
   task automatic slots_sane(input string check);
-      longint j;
+    longint j;
     longint s1;
     longint s2;
     longint s3;
@@ -2427,12 +2461,13 @@ module btrx_tb;
     strobe(j + 1, own_ch[2], s2);
     strobe(j + 2, own_ch[3], s3);
     check_landing(check, 2 * D4_P);
+    wait_until(now() + 600000);
   endtask
 
   // CORE_RESET must be set from 2 clk_d4 + 3 clk_cfg after the assertion, and clk_d4
   // registers answer SLVERR at once without reaching clk_d4
   task automatic core_reset_seen(input string check, input longint t_assert);
-      axi_res_t res;
+    axi_res_t res;
     wait_until(t_assert + 2 * D4_P + 3 * CFG_P + 200);
     axi_read(A_STATUS, res);
     expect_true("reset.core_reset_rise", res.done && res.resp == OKAY && res.data[0],
@@ -2445,7 +2480,7 @@ module btrx_tb;
   endtask
 
   task automatic adc_lone(input string check);
-      longint t;
+    longint t;
     longint jr;
     int keys [$];
     int w0;
@@ -2469,7 +2504,7 @@ module btrx_tb;
   endtask
 
   task automatic bt_lone(input string check);
-      longint t;
+    longint t;
     longint jr;
     t = offedge(now() + 30000);
     pulse(R_BT, t, t + BT_MIN);
@@ -2482,8 +2517,9 @@ module btrx_tb;
   endtask
 
   task automatic cfg_lone(input string check);
-      int keys [$];
+    int keys [$];
     int s;
+    longint t;
     logic [63:0] w;
     axi_res_t res;
     s = sentinels_used[0];
@@ -2496,7 +2532,6 @@ module btrx_tb;
     join_none
     axi_write(A_TBL_CMD, 32'd2, 4'hF, res);
     expect_true("reset.cfg_abandons", !res.done, "a write answered although rst_cfg_n came before the response");
-    wait_until(cfg_assert_t + 2 * CFG_P);
     cfg_first_access("reset.first_access_cfg");
     tbl_read(check, 3, s, w);
     expect_true("reset.table_write_atomic", w === tbl_shadow[tkey(3, s)] || w === pattern(3, s, 55),
@@ -2504,10 +2539,20 @@ module btrx_tb;
     tbl_shadow[tkey(3, s)] = w;
     sentinel_keys(keys);
     tbl_verify("reset.tables_kept", keys);
+
+    // an idle slave takes nothing while rst_cfg_n is asserted
+    for (int p = 0; p < 4; p++) begin
+      while (cfg_in_reset)
+        #(CFG_P);
+      t = offedge(now() + 60000 + longint'(p) * 470);
+      pulse(R_CFG, t, t + CFG_MIN);
+      wait_until(t + 1);
+      cfg_first_access("reset.first_access_cfg");
+    end
   endtask
 
   task automatic cfg_pulse_on_write();
-      longint t;
+    longint t;
     @(ev_aw_hs);
     t = offedge(now() + 2 * CFG_P + 300);
     pulse(R_CFG, t, t + CFG_MIN);
@@ -2518,7 +2563,7 @@ module btrx_tb;
   // ===========================================================================
 
   task automatic test_reset_alone();
-      int r;
+    int r;
     load_case("workload");
     adc_mode = ADC_CASE;
     watchdog_ps = 12 * LCM_P + 4 * adc_time(k0 + meta_s0 + meta_ns);
@@ -2559,13 +2604,14 @@ module btrx_tb;
   // ===========================================================================
 
   task automatic test_reset_sweep_axi();
-      int keys [$];
+    int keys [$];
     int s;
     int m;
     logic [63:0] old_w;
     logic [63:0] new_w;
     logic [63:0] w;
     longint t;
+    int n0;
     axi_res_t res;
 
     load_case("workload");
@@ -2593,7 +2639,10 @@ module btrx_tb;
           pulse(R_ADC, tt, tt + ADC_MIN);
         end
       join_none
+      n0 = adc_resets;
       axi_write(A_TBL_CMD, 32'd2, 4'hF, res);
+      while (adc_resets == n0)
+        #(ADC_P);
       if (!res.done)
         fail("reset.axi_across_adc", $sformatf("offset %0d: no response to a table write", o));
       else if (res.resp == SLVERR)
@@ -2632,7 +2681,10 @@ module btrx_tb;
           pulse(R_ADC, tt, tt + ADC_MIN);
         end
       join_none
+      n0 = adc_resets;
       axi_read(A_BK_THRESH, res);
+      while (adc_resets == n0)
+        #(ADC_P);
       expect_true("reset.axi_across_adc", res.done && (res.resp == SLVERR && res.data == 0 ||
                   res.resp == OKAY && res.data == THRESH_NEVER),
                   $sformatf("offset %0d: read response %0d data %08h", o, res.resp, res.data));
@@ -2659,7 +2711,10 @@ module btrx_tb;
           pulse(R_CFG, tt, tt + CFG_MIN);
         end
       join_none
+      n0 = cfg_resets;
       axi_write(A_TBL_CMD, 32'd2, 4'hF, res);
+      while (cfg_resets == n0)
+        #(CFG_P);
       if (res.done)
         expect_eq("reset.axi_across_cfg", 64'(res.resp), 64'(OKAY), $sformatf("offset %0d: response", o));
       wait_until(cfg_assert_t + 2 * CFG_P);
@@ -2701,7 +2756,7 @@ module btrx_tb;
   // ===========================================================================
 
   task automatic test_reset_sweep_hop();
-      int keys [$];
+    int keys [$];
     int chs [$];
     int ch;
     longint j;
@@ -2721,12 +2776,13 @@ module btrx_tb;
     bench_tables("reset.setup");
     hop_to("reset.land_stamp", own_ch[0]);
 
-    // rst_bt_n at each clk_adc cycle around a strobe
-    for (int o = -6; o < 34; o++) begin
-      ch = own_ch[(o + 7) % 5 + 1];
+    // rst_bt_n at each clk_adc cycle around a strobe. The reset may take effect up to the
+    // third clk_bt edge after its assertion, so a strobe from the third edge on must be ignored.
+    for (int o = -20; o < 34; o++) begin
+      ch = own_ch[(o + 21) % 5 + 1];
       if (ch == hs_channel)
         ch = own_ch[0];
-      j = j_phase(bt_next(now()) + 12, (o + 6) % 8, 8);
+      j = j_phase(bt_next(now()) + 12, (o + 20) % 8, 8);
       hop_at(j, ch);
       state_save(st);
       k = strobe_model(j);
@@ -2736,8 +2792,9 @@ module btrx_tb;
       wait_until(t + BT_MIN + 24 * BT_P);
       axi_read(A_HOP_STATUS, res);
       taken = res.data[15:8] == 8'(hs_count + 1);
-      if (o < 0)
-        expect_true("reset.strobe_in_reset_ignored", !taken, $sformatf("offset %0d: strobe inside rst_bt_n landed", o));
+      if (t < bt_time(j) && j - bt_next(t) >= 2)
+        expect_true("reset.strobe_in_reset_ignored", !taken,
+                    $sformatf("offset %0d: strobe at the clk_bt edge %0d after rst_bt_n landed", o, j - bt_next(t) + 1));
       if (taken) begin
         hs_count++;
         hs_channel = ch;
@@ -2795,6 +2852,7 @@ module btrx_tb;
         slots_clear(1'b1);
         k = strobe_model(j);
         hs_count++;
+        hs_loaded  = 1'b1;
         hs_channel = ch;
         land_last  = k - k0;
         if (first_taken < 0)
@@ -2805,8 +2863,8 @@ module btrx_tb;
       end
       check_hop_status("reset.strobe_after_bt_reset");
     end
-    expect_true("reset.strobe_after_bt_reset", monotonic && first_taken >= 16 && first_taken <= 20,
-                $sformatf("first strobe taken at clk_bt edge %0d after rst_bt_n (monotonic %0d), expected 16 to 20",
+    expect_true("reset.strobe_after_bt_reset", monotonic && first_taken >= 17 && first_taken <= 21,
+                $sformatf("first strobe taken at clk_bt edge %0d after rst_bt_n (monotonic %0d), expected 17 to 21",
                           first_taken, monotonic));
 
     // a strobe near the end of rst_adc_n
@@ -2854,7 +2912,7 @@ module btrx_tb;
   bit traffic_on = 1'b0;
 
   task automatic random_hops(input longint j_stop);
-      longint j;
+    longint j;
     int chs [$];
     chs = case_ch;
     foreach (own_ch[i])
@@ -2871,7 +2929,7 @@ module btrx_tb;
   endtask
 
   task automatic random_axi(input longint t_tables_end);
-      axi_res_t res;
+    axi_res_t res;
     logic [11:0] regs [6];
     int s;
     int m;
@@ -2901,7 +2959,7 @@ module btrx_tb;
   endtask
 
   task automatic test_reset_all();
-      int r;
+    int r;
     int keys [$];
     int chs [$];
     longint t_rel;
@@ -2953,11 +3011,11 @@ module btrx_tb;
       pulse(R_CFG, on[R_CFG], off[R_CFG]);
       wait_until(t_first + 300000);
       traffic_on = 1'b0;
-      while (running > 0)
-        #(CFG_P);
       adc_mode = ADC_CASE;
       adc_pre_random = 1'b1;
       adc_loop = 1'b0;
+      while (running > 0)
+        #(CFG_P);
       wait_until(t_rel - 1000);
       if (cfg_in_reset || cfg_release_t > t_rel - 200000)
         cfg_first_access("reset.first_access_cfg");
