@@ -1310,6 +1310,7 @@ module btrx_tb;
         fail("case.files", {"missing ", dir, files[i]});
         $display("BENCH FAIL");
         $finish;
+        return;
       end
     end
     $readmemh({dir, "meta.hex"}, meta_mem);
@@ -1324,6 +1325,7 @@ module btrx_tb;
       fail("case.files", $sformatf("%s: sizes out of range in meta.hex", name));
       $display("BENCH FAIL");
       $finish;
+      return;
     end
     $readmemh({dir, "cfg.hex"}, cfg_mem, 0, meta_c - 1);
     $readmemh({dir, "adc.hex"}, adc_mem, 0, meta_n - 1);
