@@ -1,0 +1,379 @@
+.. ===========================================================================
+.. verification.rst  PHONOLITE-BTRX verification plan
+.. ===========================================================================
+
+=====================================
+PHONOLITE-BTRX Verification Plan
+=====================================
+
+1 Design under test
+===================
+
+The top-level testbench drives btrx only through its ports, as the modem, the
+converter and an AXI4-Lite master would, and judges only what it sees at
+them. It was written from the PHONOLITE-BTRX Block Specification and the
+PHONOLITE-BTRX Interface Specification, without the RTL. The expected data
+come from the reference model as case files, and every other expectation
+(register values, responses, landing stamps, drops, reset behaviour) is
+derived in the testbench from the two specifications. A run ends with
+``BENCH PASS`` only when every check it decided has passed, and a watchdog
+ends a run that stops making progress with ``BENCH FAIL``.
+
+Two own tests complement it. The hop latency test measures the retune path
+inside the design, and the four-state test looks for unknown outputs in
+Icarus. Section 8 describes them.
+
+2 Bench clock plan
+==================
+
+2.1 Clocks and resets
+---------------------
+
+All three clock ports are driven with periods that repeat exactly. The table
+gives the plan (timescale 1 ps).
+
+=========  ===================  ===========  =====================================
+Clock      First rising edge    Period (ps)  Edge k
+=========  ===================  ===========  =====================================
+clk_adc    470                  941          470 + 941 k
+clk_cfg    700                  1,882        700 + 1,882 k
+clk_bt     2,000                7,812        2,000 + 7,812 k
+=========  ===================  ===========  =====================================
+
+The three resets are low from time zero and released together at 94,100 ps
+in the standard start. E1 of the Block Specification, section 3.2, is then
+clk_adc edge 100, converter sample n is taken at clk_adc edge 167 + n, and
+the clk_d4 rising edges are the clk_adc edges 107 + 4 m. Inputs change at the
+falling edge of the clock that samples them, and outputs are sampled 100 ps
+before each rising edge of their clock.
+
+The three periods have a common multiple of 7,351,092 ps (7,812 clk_adc,
+3,906 clk_cfg and 941 clk_bt cycles). A run that repeats a case after a reset
+releases rst_adc_n at 94,100 + 7,351,092 r ps and shifts every hop by
+941 r clk_bt edges, so that the clock phases of repeat r equal those of the
+first run and the expected words and stamps apply unchanged.
+
+2.2 Landing rule
+----------------
+
+The testbench predicts every landing from the Block Specification, section
+6.2. D1 is the first clk_d4 edge strictly after the clk_bt edge that samples
+the strobe. The tuning read is issued at D2 = D1 + 1 clk_d4, or one clk_d4
+cycle after the previous request's read if that is later, and the landing is
+the clk_adc edge 9 cycles after the read, so the stamp is
+L = k(D1) + 13 - k(E68) for a lone strobe. A strobe takes the next of the two
+slots if that slot's acknowledge, toggled at D3, has passed two clk_bt stages
+before the strobe's edge, and is dropped otherwise. The stamps of both case
+files agree with this rule.
+
+3 Case files
+============
+
+The reference model writes one folder per case under tests/cases. Every file
+holds hexadecimal words for ``$readmemh``, one per line. The files are listed
+below.
+
+===========  =====  ===========================================================
+File         Bits   Content
+===========  =====  ===========================================================
+meta.hex     32     C, N, S0, NS, H, E, expected INVALID_COUNT, then the
+                    expected LAND_STAMP after each of the H hops
+cfg.hex      44     C bus writes {address[11:0], data[31:0]}, strobes 1111,
+                    each ending OKAY before the first hop
+adc.hex      25     N samples {adc_valid, adc_i, adc_q}, looped from sample S0
+                    for NS samples; before and after, adc_valid = 1 and zero data
+hops.hex     40     H strobes {clk_bt edge [39:8], channel [7:0]}
+expect.hex   32     E words {mdm_i, mdm_q}, from the first word that is not zero
+===========  =====  ===========================================================
+
+The testbench skips leading zero words on mdm_i and mdm_q, then compares every
+word in order. The case list is given in the README of tests/cases. The
+workload case plays two channels with a Wi-Fi blocker beside each, and the
+hops case adds back-to-back strobes whose middle channel never reaches lms.
+
+4 Runs
+======
+
+The runs are the plusarg entries of design.json. The table gives each with
+its content and its time in Verilator, measured on the RTL named in section 7.
+
+==========================  =========  ===============================================================
+Run                         Time (s)   Content
+==========================  =========  ===============================================================
++test=workload              0.36       workload case bit-exact, LAND_STAMP after each hop,
+                                       INVALID_COUNT, FIGURE d4_cycles_per_output
++test=hops                  0.64       hops case bit-exact, then 16 lone strobes over the clk_d4
+                                       phase, 12 queued pairs, 3 dropped third strobes, a strobe
+                                       in rst_adc_n, table accesses over the retune and the swap,
+                                       writes to the channel in use, overlapping retunes with
+                                       adaptation on, a fourth quick landing
++test=axi                   0.14       reset values, every RW register, read-only writes,
+                                       partial strobes, 24 unmapped addresses, every table
+                                       select, refused table commands, coefficient access with
+                                       RUN set and clear, write and read in one cycle, slow
+                                       ready, INVALID_COUNT, accesses in rst_adc_n
++test=reset_alone           1.35       workload with rst_cfg_n in a read and rst_bt_n with a
+                                       strobe inside after one and two hops, then rst_adc_n and
+                                       rst_bt_n alone after one to four hops of own traffic,
+                                       rst_cfg_n during a table write and on an idle slave, then
+                                       the workload again with 16 rst_bt_n pulses across words
++test=reset_sweep_axi       1.04       rst_adc_n at each of 32 clk_adc cycles of a table write
+                                       and 24 of a register read, rst_cfg_n at each of 16
+                                       clk_cfg cycles of a table write, rst_bt_n during accesses,
+                                       then the workload again
++test=reset_sweep_hop       0.99       rst_bt_n and rst_adc_n at each of 54 and 40 clk_adc cycles
+                                       around a strobe, strobes at each clk_bt edge around the
+                                       end of rst_bt_n and of rst_adc_n, then the workload again
++test=reset_all +seed=1     0.96       two rounds of random traffic, all three resets in random
+                                       order and length, tables read back, workload again
++test=reset_all +seed=2     0.89       the same with other traffic, lengths and order
+==========================  =========  ===============================================================
+
+Every reset pulse in the reset runs has the minimum length of the Block
+Specification, section 3.4, except in reset_all, where lengths are drawn
+from the minimum to three times more. The eight runs take 6.8 s together
+under the sign-off command.
+
+5 Checks
+========
+
+5.1 Checks in every run
+-----------------------
+
+A monitor on each interface runs through every test. The table gives its
+checks.
+
+==========================  ===================================================================
+Check                       Rule
+==========================  ===================================================================
+axi.aw_w_together           axi_awready equals axi_wready
+axi.one_at_a_time           no address accepted while a response is open; never a read and a
+                            write in one cycle
+axi.response_stable         a response holds its valid, response and data until taken
+axi.no_stray_response       no response without an open access, also after rst_cfg_n
+axi.error_data_zero         SLVERR and DECERR reads return zero data
+axi.quiet_in_reset          no ready or valid from the first clk_cfg edge after rst_cfg_n falls
+axi.known                   no X on the ready, valid and response outputs
+modem.cadence               mdm_valid never high in two successive clk_bt cycles
+modem.quiet_in_bt_reset     mdm_valid low from the third clk_bt edge of rst_bt_n until 16
+                            clk_bt cycles after its release
+modem.no_stale_word         no word from 4 clk_bt cycles after rst_adc_n until RUN is set again
+==========================  ===================================================================
+
+5.2 Case checks
+---------------
+
+A case run compares every word (``workload.words``, ``hops.words``), every
+configuration response (``.cfg_okay``), the end of the configuration before
+the first hop (``.cfg_before_hop``), the stamps of meta.hex against the
+landing rule (``case.stamp_rule``), LAND_STAMP after each hop whose next
+landing is at least 150 ns later (``workload.land_stamp``), INVALID_COUNT
+after the stimulus and HOP_STATUS at the end. A LAND_STAMP read must finish
+before the next landing, or the check fails.
+
+5.3 Reset checks
+----------------
+
+The reset runs add the checks below.
+
+==============================  ================================================================
+Check                           Rule
+==============================  ================================================================
+reset.first_access_cfg          a read offered during rst_cfg_n is accepted at clk_cfg edge 32
+                                to 38 after the release, never before
+reset.core_reset_rise           STATUS.CORE_RESET set from 2 clk_d4 + 3 clk_cfg after rst_adc_n
+reset.core_reset_fall           CORE_RESET set for every read up to E72, clear for every read
+                                after E72 + 3 clk_cfg
+reset.first_access              the first clk_d4 register read after CORE_RESET clears is OKAY
+reset.slverr_in_reset           clk_d4 access during rst_adc_n: SLVERR, zero data, within 4
+                                clk_cfg edges
+reset.axi_across_adc            an access cut by rst_adc_n ends OKAY, or SLVERR within 3 clk_d4
+                                + 6 clk_cfg of the reset
+reset.cfg_abandons              an access cut by rst_cfg_n gets no response
+reset.table_write_atomic        a cut table write leaves the old or the new word, the new one
+                                after OKAY
+reset.tables_kept               sentinel table words, tuning words, coefficients and frozen
+                                weights read back as written after every reset
+reset.no_false_retune           no landing after a lone reset; HOP_STATUS and LAND_STAMP as
+                                before rst_bt_n, zero after rst_adc_n
+reset.strobe_in_reset_ignored   a strobe from the third clk_bt edge of rst_bt_n, or while
+                                clk_d4 is in reset, never lands
+reset.hop_across_bt             a strobe cut by rst_bt_n lands at the rule's stamp or not at all
+reset.strobe_after_bt_reset     strobes around the end of rst_bt_n: one threshold, at clk_bt
+                                edge 17 to 21 after release, every later strobe lands by rule
+reset.strobe_after_adc_reset    the same around E76, threshold from 3 clk_bt edges before to 4
+                                after the first clk_bt edge following E76
+reset.slots_after_reset         three strobes at successive edges after a reset: two land, one
+                                is dropped
+reset.stream_resumes            after rst_bt_n the words go on in order from a later word
+==============================  ================================================================
+
+5.4 Frozen weights
+------------------
+
+Weight tables change under adaptation, so most reset and hop checks run with
+BK_THRESH at 0xFFFFFFFF. The blocker power never reaches it, so every save
+writes back the loaded weights and any weight word written to the wrong
+channel shows as a change. The channels used by own traffic, the case
+channels and sentinel channels (0, 1, 2, 3, 11, 35, 41, 59, 107, 127, less
+those in use) hold distinct patterns. Channel 43 is among the hopped
+channels and 3, 11, 35, 41 and 42 are its aliases with address bits cleared.
+
+6 Design review coverage
+========================
+
+The findings of the Design Review Results, sections 2 and 3, are covered as
+the table gives. Findings without a bench run are covered by the flow and its
+reports.
+
+======  ========  ===========================================  ================================================
+Id      Severity  Run                                          Checks
+======  ========  ===========================================  ================================================
+DR-1    serious   none (clock report after CTS)                \-
+DR-2    moderate  hops, every case run                         hops.stamp_phase, hops.land_stamp,
+                                                               case.stamp_rule
+DR-3    moderate  workload, hops                               workload.words, hops.words across every hop
+DR-4    serious   reset_alone, reset_sweep_hop, reset_all      reset.stream_resumes, modem.no_stale_word,
+                                                               modem.cadence, modem.quiet_in_bt_reset
+DR-5    serious   reset_alone, reset_sweep_hop, hops           reset.no_false_retune after 1 to 4 hops,
+                                                               reset.strobe_in_reset_ignored,
+                                                               hops.strobe_in_adc_reset
+DR-6    serious   axi, reset_alone, reset_sweep_axi            axi.slverr_core_reset, reset.slverr_in_reset,
+                                                               reset.axi_across_adc, reset.first_access
+DR-7    moderate  hops, own hop latency test                   hops.queued_stamp, hop latency figures
+DR-8    moderate  axi                                          axi.coef_run
+DR-9    serious   none (placed timing)                         \-
+DR-10   moderate  none (floorplan check)                       \-
+DR-11   minor     axi, hops                                    axi.table_window, hops.table_during_swap
+DR-12   minor     none (hold-buffer count)                     \-
+DR-13   minor     workload, axi                                workload.words, axi.bk_offset_zero_input
+DR-14   serious   reset_all, every reset run, own xstate test  repeat of the workload bit-exact after the
+                                                               resets, reset.tables_kept
+R2-1    serious   reset_alone, reset_sweep_hop                 reset.no_false_retune, reset.strobe_after_bt_reset,
+                                                               reset.strobe_after_adc_reset
+R2-2    serious   reset_sweep_axi, reset_sweep_hop,            reset.tables_kept, reset.table_write_atomic
+                  reset_all
+R2-3    serious   workload                                     workload.words with a blocker beside each channel
+R2-4    moderate  hops                                         hops.words, hops.unreached_channel_kept,
+                                                               hops.adaptation_seen
+======  ========  ===========================================  ================================================
+
+7 Results
+=========
+
+The runs were made with the RTL of the checkout at the time of writing,
+with Verilator 5.046 and under the sign-off command. The table gives the
+outcome.
+
+==========================  =======  ===============================================================
+Run                         Result   Failing check
+==========================  =======  ===============================================================
++test=workload              pass     FIGURE d4_cycles_per_output 33.1811
++test=hops                  pass
++test=axi                   pass
++test=reset_alone           fail     axi.quiet_in_reset, reset.first_access_cfg
++test=reset_sweep_axi       fail     axi.quiet_in_reset
++test=reset_sweep_hop       pass
++test=reset_all +seed=1     pass
++test=reset_all +seed=2     fail     axi.quiet_in_reset, then a read accepted in rst_cfg_n that is
+                                     never answered
+==========================  =======  ===============================================================
+
+All three failures have one cause. The AXI slave keeps driving its ready and
+valid outputs for two clk_cfg edges after rst_cfg_n falls: it accepts a read
+offered in that window and answers it, or accepts it and never answers once
+its reset takes effect. The Interface Specification, section 4.6, requires
+every ready and valid output to be low while rst_cfg_n is asserted.
+
+8 Own tests
+===========
+
+8.1 Hop latency
+---------------
+
+hop_latency_tb raises hop_strobe at 64 phases of clk_bt against clk_d4,
+alone and as the second of two strobes on successive clk_bt edges, and
+measures from the clk_bt edge that raises the strobe to the change of the
+mixer's increment register. It fails above 1 clk_bt + 7 clk_d4 (34,160 ps).
+The table gives the figures measured on the RTL of section 7.
+
+==============  ===========  ===============================  =====================
+Case            Worst (ps)   clk_bt edge after clk_d4 (ps)    Specification 6.2 (ps)
+==============  ===========  ===============================  =====================
+lone            23,774       35                               23,809
+queued second   23,762       47                               27,573
+==============  ===========  ===============================  =====================
+
+With two slots and strobes one clk_bt cycle apart, the second request is
+seen at least two clk_d4 cycles after the first, so its read is never
+delayed.
+
+8.2 Four-state outputs
+----------------------
+
+xstate_tb runs in Icarus from the standard start through the workload
+configuration and its first 40 words. It fails on X or Z on mdm_valid, the
+AXI ready, valid and response outputs or scan_out from the release of the
+resets on, and on unknown data marked valid. It passed on the RTL of section
+7, with the 40 words exact.
+
+8.3 Seen to fail
+----------------
+
+Each check was seen to fail once. The bench failed on a copy of the workload
+case with one bit of word 150 inverted, and on a case folder without
+meta.hex. The hop latency test failed with ``+limit_ps=23000``, and the
+four-state test with ``+x_input``, which drives one converter bit unknown.
+
+9 Readings of the specification
+===============================
+
+Where the specifications leave a detail open, the testbench takes the
+reading below.
+
+#. rst_cfg_n must clear the AXI outputs at the first clk_cfg edge after it
+   falls (Interface Specification 4.6). rst_bt_n may take effect up to the
+   third clk_bt edge, as the timed assertion of the Block Specification 3.2
+   allows, so a strobe at the first two edges may land and mdm_valid may
+   pulse once.
+#. The end of a clk_cfg or clk_bt reset is the internal reset of the Block
+   Specification 3.4 plus up to two synchronizer and two timing stages, which
+   gives the windows of section 5.3.
+#. STATUS.BUSY is judged only while CORE_RESET is clear.
+#. Consecutive mdm_valid pulses at least one clk_bt cycle apart means at
+   least one low cycle between them.
+#. Samples before E68 are not samples. Random data with adc_valid low is
+   driven during every rst_adc_n and up to E67, and must change neither the
+   words nor INVALID_COUNT.
+#. With zero input, BK_OFFSET becomes 0x4705, the vectoring CORDIC's angle
+   of the zero vector (Block Specification 4.5).
+#. After rst_bt_n words may be lost, and the stream must resume in order at
+   a later word.
+#. The case is repeated after each reset scenario, not after every point of
+   a sweep, where cheaper checks decide.
+
+10 Not checked
+==============
+
+The items below are not checked by these benches.
+
+#. Scan shift, test_mode and scan_en, which the shift simulation covers.
+#. hop_channel 79 to 127, whose outcome the specifications do not give.
+#. FIFO_DROPS above zero, since the FIFO cannot fill with a step of at least
+   1.0 and the read side never stalls.
+#. BK_POWER and BK_OFFSET with signal, other than through the words.
+#. A new tuning word taking effect at the next hop to its channel, which is
+   only read back.
+#. The 2 clk_d4 bound on a table access waiting behind a retune or a swap,
+   which the bus timing hides. Only the data and the landing are checked.
+#. Accesses to unmapped addresses while clk_d4 is in reset, and partial
+   strobes on unmapped addresses, where SLVERR and DECERR compete.
+#. The coincidence of the divided clock edges, which the clock unit test
+   checks.
+
+11 Running
+==========
+
+The commands are given in the Testbenches README. The testbench runs under
+``signoff run signoff/btrx.toml --only design,bench``, or built directly with
+Verilator, and the own tests run with Verilator and Icarus.
