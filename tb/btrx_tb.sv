@@ -212,6 +212,12 @@ module btrx_tb;
       passes[check] = 1;
   endfunction
 
+  // checks that a test must decide; one that never did fails the run
+  function automatic void need(input string checks[$]);
+    foreach (checks[i])
+      required.push_back(checks[i]);
+  endfunction
+
   function automatic void note(input string msg);
     $display("NOTE   %0t ps  %s", $time, msg);
   endfunction
@@ -1519,9 +1525,9 @@ module btrx_tb;
       end
       axi_read(A_LAND_STAMP, res);
       if (!res.done || res.t_resp > t_next)
-        fail("workload.land_stamp", $sformatf("LAND_STAMP read after hop %0d did not finish before the next landing", i));
+        fail({case_name, ".land_stamp"}, $sformatf("LAND_STAMP read after hop %0d did not finish before the next landing", i));
       else
-        expect_eq("workload.land_stamp", 64'(res.data), 64'(stamp), $sformatf("LAND_STAMP after hop %0d", i));
+        expect_eq({case_name, ".land_stamp"}, 64'(res.data), 64'(stamp), $sformatf("LAND_STAMP after hop %0d", i));
       if (i == inj_bt_hop || i == inj_bt_hop2) begin
         int done_hops;
         done_hops = 0;
@@ -1543,7 +1549,7 @@ module btrx_tb;
 
   task automatic invalid_checker();
     wait_until(adc_time(k0 + meta_s0 + meta_ns) + 10 * D4_P);
-    rd_expect("workload.invalid_count", A_INVALID_COUNT, meta_invalid);
+    rd_expect({case_name, ".invalid_count"}, A_INVALID_COUNT, meta_invalid);
     running--;
   endtask
 
@@ -1851,10 +1857,13 @@ module btrx_tb;
   // ===========================================================================
 
   task automatic test_workload(input string name);
+    need('{"case.stamp_rule", "modem.cadence", "axi.quiet_in_reset"});
     load_case(name);
     adc_mode = ADC_CASE;
     watchdog_ps = 150_000_000 + adc_time(k0 + meta_s0 + meta_ns);
     standard_start();
+    need('{{name, ".words"}, {name, ".cfg_okay"}, {name, ".land_stamp"},
+           {name, ".invalid_count"}});
     run_case(0, name == "workload");
   endtask
 
@@ -1882,6 +1891,10 @@ module btrx_tb;
     int c_ch;
     bit changed;
     bit reach;
+    need('{"hops.words", "hops.land_stamp", "hops.invalid_count", "hops.stamp_phase", "hops.queued_stamp",
+           "hops.third_dropped", "hops.strobe_in_adc_reset", "hops.table_during_retune",
+           "hops.table_during_swap", "hops.write_in_use", "hops.save_overwrites", "hops.unreached_channel_kept",
+           "hops.adaptation_seen", "hops.fourth_landing", "hops.weights_kept"});
 
     load_case("hops");
     adc_mode = ADC_CASE;
@@ -1950,11 +1963,13 @@ module btrx_tb;
     weight_keys(own_ch, keys);
     tbl_verify("hops.weights_kept", keys);
 
-    // table access while a retune reads the tuning macro
+    // table access while one or two retunes read the tuning macro
     for (int o = -4; o < 12; o++) begin
-      j = j_phase(bt_next(now()) + 30, (o + 8) % 8, 8);
+      j = j_phase(bt_next(now()) + 70, (o + 8) % 8, 8);
       tbl_select("hops.table_during_retune", 0, own_ch[(o + 8) % 6]);
       strobe(j, own_ch[(o + 9) % 6], s1);
+      if (o % 2 != 0)
+        strobe(j + 1, own_ch[(o + 10) % 6], s2);
       wait_until(bt_time(j) + longint'(o) * CFG_P - 2 * CFG_P);
       wr("hops.table_during_retune", A_TBL_CMD, 32'd1);
       rd_expect("hops.table_during_retune", A_TBL_DATA0, tbl_shadow[tkey(0, own_ch[(o + 8) % 6])][31:0]);
@@ -1992,6 +2007,15 @@ module btrx_tb;
     wait_until(now() + 2000000);
     tbl_read("hops.save_overwrites", 2, a_ch, w2);
     expect_eq("hops.save_overwrites", w2, w, "weight word after the hop away from the channel");
+
+    // a tuning word written while its channel is in use is taken, and the next hop to it lands
+    a_ch = hs_channel;
+    w = tbl_shadow[tkey(0, a_ch)] ^ 64'h0000_0000_0001_0000;
+    tbl_write("hops.write_in_use", 0, a_ch, w);
+    tbl_read("hops.write_in_use", 0, a_ch, w2);
+    expect_eq("hops.write_in_use", w2, w, "tuning word of the channel in use after a write");
+    hop_to("hops.land_stamp", a_ch == own_ch[0] ? own_ch[1] : own_ch[0]);
+    hop_to("hops.land_stamp", a_ch);
 
     // overlapping retunes with adaptation on: a channel whose tag never reaches lms keeps its words
     for (int pass_no = 0; pass_no < 2; pass_no++) begin
@@ -2166,6 +2190,10 @@ module btrx_tb;
     axi_res_t rres;
     int idx;
     int keys [$];
+    need('{"axi.reset_value", "axi.rw", "axi.addr_low_bits", "axi.slverr_read_only", "axi.bk_offset_zero_input",
+           "axi.slverr_strobe", "axi.decerr", "axi.decerr_no_change", "axi.table_window", "axi.slverr_table",
+           "axi.coef_run", "axi.write_first", "axi.ready_delay", "axi.invalid_count", "axi.core_reset",
+           "axi.slverr_core_reset", "axi.table_kept_in_reset"});
 
     watchdog_ps = 300_000_000;
     adc_mode = ADC_ZERO;
@@ -2566,6 +2594,10 @@ module btrx_tb;
 
   task automatic test_reset_alone();
     int r;
+    need('{"workload.words", "reset.stream_resumes", "reset.no_false_retune", "reset.cfg_abandons",
+           "reset.first_access_cfg", "reset.core_reset_rise", "reset.core_reset_fall", "reset.first_access",
+           "reset.slverr_in_reset", "reset.tables_kept", "reset.slots_after_reset",
+           "reset.table_write_atomic"});
     load_case("workload");
     adc_mode = ADC_CASE;
     watchdog_ps = 12 * LCM_P + 4 * adc_time(k0 + meta_s0 + meta_ns);
@@ -2615,6 +2647,8 @@ module btrx_tb;
     longint t;
     int n0;
     axi_res_t res;
+    need('{"workload.words", "reset.axi_across_adc", "reset.axi_across_cfg", "reset.axi_across_bt",
+           "reset.table_write_atomic", "reset.cfg_keeps_d4", "reset.tables_kept", "reset.first_access_cfg"});
 
     load_case("workload");
     adc_mode = ADC_RANDOM;
@@ -2769,6 +2803,9 @@ module btrx_tb;
     bit taken;
     bit monotonic;
     axi_res_t res;
+    need('{"workload.words", "reset.hop_across_bt", "reset.strobe_in_reset_ignored",
+           "reset.strobe_after_bt_reset", "reset.strobe_after_adc_reset", "reset.no_false_retune",
+           "reset.slots_after_reset", "reset.tables_kept"});
 
     load_case("workload");
     adc_mode = ADC_RANDOM;
@@ -2969,6 +3006,7 @@ module btrx_tb;
     longint on [3];
     longint off [3];
     logic [3:0] order;
+    need('{"workload.words", "reset.tables_kept", "reset.random_table", "reset.core_reset_fall"});
 
     load_case("workload");
     adc_mode = ADC_CASE;
@@ -3108,6 +3146,9 @@ module btrx_tb;
       $display("CHECK  %-34s %0d passed", c, passes[c]);
     if (passes.size() == 0)
       fail("bench", "no check was decided");
+    foreach (required[i])
+      if (!passes.exists(required[i]))
+        fail("bench", {"check ", required[i], " was never decided"});
     $display("NOTE   test %s ended at %0d ns, %0d modem words", test_name, $time / 1000, mdm_words);
     if (errors > 0)
       $display("BENCH FAIL: %0d errors", errors);
