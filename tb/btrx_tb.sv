@@ -489,7 +489,6 @@ module btrx_tb;
   int     meta_e  = 0;
   logic [31:0] meta_invalid = '0;
   string  case_name = "workload";
-  bit     case_loaded = 1'b0;
 
   int     adc_mode       = ADC_ZERO;
   bit     adc_pre_random = 1'b0;
@@ -618,7 +617,6 @@ module btrx_tb;
   string  cmp_check    = "workload.words";
   longint mdm_prev_j   = -10;
   int     mdm_words    = 0;
-  longint mdm_last_t   = 0;
 
   function automatic void compare_word(input logic [31:0] w);
     int m;
@@ -688,7 +686,6 @@ module btrx_tb;
           fail("modem.no_stale_word", $sformatf("word %08h sent after rst_adc_n before RUN was set again", w));
         mdm_prev_j = j;
         mdm_words++;
-        mdm_last_t = now();
         if (cmp_on)
           compare_word(w);
       end
@@ -702,17 +699,13 @@ module btrx_tb;
   bit          mon_w_out   = 1'b0;
   bit          mon_r_out   = 1'b0;
   logic        prev_bvalid = 1'b0;
-  logic        prev_bready = 1'b0;
   logic [1:0]  prev_bresp  = '0;
   logic        prev_rvalid = 1'b0;
-  logic        prev_rready = 1'b0;
   logic [1:0]  prev_rresp  = '0;
   logic [31:0] prev_rdata  = '0;
   int          cfg_rst_edges = 0;
   event        ev_aw_hs;
   event        ev_ar_hs;
-  longint      aw_hs_t = 0;
-  longint      ar_hs_t = 0;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n)
@@ -751,9 +744,9 @@ module btrx_tb;
           fail("axi.no_stray_response", "axi_bvalid with no write open");
         if (axi_rvalid && !mon_r_out)
           fail("axi.no_stray_response", "axi_rvalid with no read open");
-        if (prev_bvalid && !prev_bready && (!axi_bvalid || axi_bresp !== prev_bresp))
+        if (prev_bvalid && (!axi_bvalid || axi_bresp !== prev_bresp))
           fail("axi.response_stable", "write response dropped or changed before axi_bready");
-        if (prev_rvalid && !prev_rready && (!axi_rvalid || axi_rresp !== prev_rresp || axi_rdata !== prev_rdata))
+        if (prev_rvalid && (!axi_rvalid || axi_rresp !== prev_rresp || axi_rdata !== prev_rdata))
           fail("axi.response_stable", "read response dropped or changed before axi_rready");
         if (axi_rvalid && axi_rresp[1] && axi_rdata != 32'h0)
           fail("axi.error_data_zero", $sformatf("read error response with data %08h", axi_rdata));
@@ -763,19 +756,15 @@ module btrx_tb;
           mon_r_out = 1'b0;
         if (hs_w) begin
           mon_w_out = 1'b1;
-          aw_hs_t = now() + 100;
           -> ev_aw_hs;
         end
         if (hs_r) begin
           mon_r_out = 1'b1;
-          ar_hs_t = now() + 100;
           -> ev_ar_hs;
         end
-        prev_bvalid = axi_bvalid && !(axi_bvalid && axi_bready);
-        prev_bready = 1'b0;
+        prev_bvalid = axi_bvalid && !axi_bready;
         prev_bresp  = axi_bresp;
-        prev_rvalid = axi_rvalid && !(axi_rvalid && axi_rready);
-        prev_rready = 1'b0;
+        prev_rvalid = axi_rvalid && !axi_rready;
         prev_rresp  = axi_rresp;
         prev_rdata  = axi_rdata;
       end
@@ -1373,7 +1362,6 @@ module btrx_tb;
       if (!seen)
         case_ch.push_back(c);
     end
-    case_loaded = 1'b1;
     note($sformatf("case %s: %0d writes, %0d samples from %0d, %0d hops, %0d words", name, meta_c, meta_ns,
                    meta_s0, meta_h, meta_e));
   endtask
@@ -1472,7 +1460,6 @@ module btrx_tb;
   int inj_bt_hop2 = -1;
   int bt_sweep    = 0;
   int running     = 0;
-  longint case_t_cfg_done = 0;
 
   task automatic cfg_pulse_on_read();
     longint t;
@@ -1501,10 +1488,6 @@ module btrx_tb;
     longint   t_land;
     longint   t_next;
     logic [31:0] stamp;
-    int       landed;
-    int       ch;
-    landed = 0;
-    ch = 0;
     for (int i = 0; i < meta_h; i++) begin
       stamp  = meta_mem[7 + i];
       t_land = adc_time(k0 + longint'(stamp));
@@ -1596,7 +1579,6 @@ module btrx_tb;
     longint j_first;
     int     taken;
     int     last_ch;
-    logic [31:0] exp_status;
 
     t_rel = REL0 + LCM_P * longint'(r);
     wait_until(t_rel + 10);
@@ -1660,7 +1642,6 @@ module btrx_tb;
       tbl_shadow[key]   = case_tbl[key];
       tbl_volatile[key] = (key / 128 >= 1 && key / 128 <= 4);
     end
-    case_t_cfg_done = now();
     if (meta_h > 0)
       expect_true({case_name, ".cfg_before_hop"}, now() < bt_time(j_first) - BT_P,
                   $sformatf("configuration writes ended %0d ns after the first hop's edge",
@@ -2185,10 +2166,8 @@ module btrx_tb;
     logic [11:0] holes [$];
     logic [31:0] v;
     logic [63:0] w;
-    logic [63:0] w2;
     axi_res_t wres;
     axi_res_t rres;
-    int idx;
     int keys [$];
     need('{"axi.reset_value", "axi.rw", "axi.addr_low_bits", "axi.slverr_read_only", "axi.bk_offset_zero_input",
            "axi.slverr_strobe", "axi.decerr", "axi.decerr_no_change", "axi.table_window", "axi.slverr_table",
@@ -3005,7 +2984,6 @@ module btrx_tb;
     longint t_first;
     longint on [3];
     longint off [3];
-    logic [3:0] order;
     need('{"workload.words", "reset.tables_kept", "reset.random_table", "reset.core_reset_fall"});
 
     load_case("workload");
