@@ -3034,9 +3034,9 @@ module btrx_tb;
       adc_loop = 1'b0;
       while (running > 0)
         #(CFG_P);
-      wait_until(t_rel - 1000);
-      if (cfg_in_reset || cfg_release_t > t_rel - 200000)
+      if (cfg_in_reset)
         cfg_first_access("reset.first_access_cfg");
+      wait_until(t_rel - 1000);
       run_case(r, 1'b0);
       sentinel_keys(keys);
       tbl_verify("reset.tables_kept", keys);
