@@ -202,6 +202,7 @@ module lms (
 
     // Two complex lanes, one for each tap of a pair. While correcting they form
     // v * conj(d) for the previous sample, while predicting w * d for this one.
+    // Each complex product takes three real ones (k1 - k3, k1 + k2).
     wire [85:0] lane_re;
     wire [85:0] lane_im;
     wire [67:0] lane_step;
@@ -217,16 +218,21 @@ module lms (
             wire        [31:0] tap   = ring[32 * lane +: 32];
             wire signed [22:0] mul_i = predict ? {{7{tap[15]}}, tap[15:0]} : v_i;
             wire signed [22:0] mul_q = predict ? {{7{tap[31]}}, tap[31:16]} : v_q;
-            wire signed [45:0] p_ii  = mul_i * ref_i;
-            wire signed [45:0] p_qq  = mul_q * ref_q;
-            wire signed [45:0] p_qi  = mul_q * ref_i;
-            wire signed [45:0] p_iq  = mul_i * ref_q;
-            wire signed [46:0] sum_re = predict ? p_ii - p_qq : p_ii + p_qq;
-            wire signed [46:0] sum_im = predict ? p_qi + p_iq : p_qi - p_iq;
+            wire signed [23:0] ref_qc = predict ? {ref_q[22], ref_q} : -{ref_q[22], ref_q};
+            wire signed [23:0] mul_sum  = mul_i + mul_q;
+            wire signed [24:0] ref_diff = ref_qc - ref_i;
+            wire signed [24:0] ref_sum  = ref_i + ref_qc;
+            wire signed [47:0] k1 = ref_i * mul_sum;
+            wire signed [47:0] k2 = mul_i * ref_diff;
+            wire signed [47:0] k3 = mul_q * ref_sum;
+            wire signed [47:0] sum_re = k1 - k3;
+            wire signed [47:0] sum_im = k1 + k2;
 
             // Correction limited to s17, which saturates the s16 tap the same way
-            wire signed [46:0] corr_re = sum_re >>> shift_last;
-            wire signed [46:0] corr_im = sum_im >>> shift_last;
+            wire signed [46:0] exact_re = sum_re[46:0];
+            wire signed [46:0] exact_im = sum_im[46:0];
+            wire signed [46:0] corr_re  = exact_re >>> shift_last;
+            wire signed [46:0] corr_im  = exact_im >>> shift_last;
             wire               over_re = (corr_re[46:16] != {31{corr_re[46]}});
             wire               over_im = (corr_im[46:16] != {31{corr_im[46]}});
             wire        [16:0] step_re = over_re ? {corr_re[46], {16{!corr_re[46]}}} : corr_re[16:0];
