@@ -108,7 +108,7 @@ Run                         Time (s)   Content
                                        writes to the channel in use, overlapping retunes with
                                        adaptation on, a fourth quick landing
 +test=axi                   0.14       reset values, every RW register, read-only writes,
-                                       partial strobes, 24 unmapped addresses, every table
+                                       partial strobes, 16 to 24 unmapped addresses, every table
                                        select, refused table commands, coefficient access with
                                        RUN set and clear, write and read in one cycle, slow
                                        ready, INVALID_COUNT, accesses in rst_adc_n
