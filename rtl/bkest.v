@@ -28,21 +28,26 @@ module bkest (
     // Sample sequence
     // ------------------------------------------------------------------------
 
-    // step[k] is high k + 1 cycles after u5_valid
+    // step[k] is high k + 1 cycles after u5_valid. dec5 delivers three zero
+    // samples ahead of u5 sample 0 after a reset, so the count starts at 1 to
+    // give sample 0 the count 0, and no offset is formed before sample 3.
     reg [3:0] step;
     reg [1:0] count;
+    reg       primed;
     reg       refresh;
 
     always @(posedge clk) begin
         if (rst) begin
             step    <= 4'd0;
-            count   <= 2'd0;
+            count   <= 2'd1;
+            primed  <= 1'b0;
             refresh <= 1'b0;
         end else begin
             step <= {step[2:0], u5_valid};
             if (u5_valid) begin
                 count   <= count + 2'd1;
-                refresh <= (count == 2'd3);
+                primed  <= primed || (count == 2'd0);
+                refresh <= primed && (count == 2'd3);
             end
         end
     end

@@ -174,8 +174,14 @@ module cancel_tb;
         end
     end
 
+    // dec5 delivers three zero samples ahead of u5 sample 0, which bkest
+    // counts for its offset refresh, so the bench sends them too.
+    integer lead = 0;
+
     always @(posedge clk) begin
-        if (!rst && b_valid) begin
+        if (!rst && b_valid && lead < 3) begin
+            lead = lead + 1;
+        end else if (!rst && b_valid) begin
             b_latency = cycle - u5_time;
             b_time    = cycle;
             if (b_gate !== estimates[b_count][102] || b_shift !== estimates[b_count][101:96] ||
@@ -212,7 +218,7 @@ module cancel_tb;
         if (!rst && b_valid && !run) begin
             repeat (4) @(posedge clk);
             idle_checks = idle_checks + 1;
-            if (v_tag !== samples[b_count - 1][45:44]) begin
+            if (b_count > 0 && v_tag !== samples[b_count - 1][45:44]) begin
                 errors = errors + 1;
                 $display("idle sample %0d: v_tag %0d, expected %0d", b_count - 1, v_tag, samples[b_count - 1][45:44]);
             end
@@ -244,6 +250,13 @@ module cancel_tb;
         end
 
         streaming = 1'b1;
+        repeat (3) begin
+            @(negedge clk);
+            u5_valid = 1'b1;
+            @(negedge clk);
+            u5_valid = 1'b0;
+            repeat (6) @(negedge clk);
+        end
         for (n = 0; n < config_words[3]; n = n + 1) begin
             @(negedge clk);
             u5_valid      = 1'b1;
