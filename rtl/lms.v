@@ -94,8 +94,8 @@ module lms (
     // is still running, so any swap cancels it.
     always @(posedge clk) begin
         if (rst) begin
-            pending <= 1'b0;
-            adapt   <= 1'b0;
+            pending     <= 1'b0;
+            adapt       <= 1'b0;
             running_tag <= 2'd0;
         end else if (b_valid) begin
             running_tag <= b_tag;
@@ -212,39 +212,41 @@ module lms (
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
-            wire        [3:0]  entry = {1'b0, pair, 1'b0} + (predict ? 4'd1 : 4'd2) + lane;
-            wire signed [22:0] ref_i = d_line[46 * entry +: 23];
-            wire signed [22:0] ref_q = d_line[46 * entry + 23 +: 23];
-            wire        [31:0] tap   = ring[32 * lane +: 32];
-            wire signed [22:0] mul_i = predict ? {{7{tap[15]}}, tap[15:0]} : v_i;
-            wire signed [22:0] mul_q = predict ? {{7{tap[31]}}, tap[31:16]} : v_q;
-            wire signed [23:0] ref_qc = predict ? {ref_q[22], ref_q} : -{ref_q[22], ref_q};
+            wire        [3:0]  entry    = {1'b0, pair, 1'b0} + (predict ? 4'd1 : 4'd2) + lane;
+            wire signed [22:0] ref_i    = d_line[46 * entry +: 23];
+            wire signed [22:0] ref_q    = d_line[46 * entry + 23 +: 23];
+            wire        [31:0] tap      = ring[32 * lane +: 32];
+            wire signed [22:0] mul_i    = predict ? {{7{tap[15]}}, tap[15:0]} : v_i;
+            wire signed [22:0] mul_q    = predict ? {{7{tap[31]}}, tap[31:16]} : v_q;
+            wire signed [23:0] ref_qc   = predict ? {ref_q[22], ref_q} : -{ref_q[22], ref_q};
             wire signed [23:0] mul_sum  = mul_i + mul_q;
             wire signed [24:0] ref_diff = ref_qc - ref_i;
             wire signed [24:0] ref_sum  = ref_i + ref_qc;
-            wire signed [47:0] k1 = ref_i * mul_sum;
-            wire signed [47:0] k2 = mul_i * ref_diff;
-            wire signed [47:0] k3 = mul_q * ref_sum;
-            wire signed [47:0] sum_re = k1 - k3;
-            wire signed [47:0] sum_im = k1 + k2;
+            wire signed [47:0] k1       = ref_i * mul_sum;
+            wire signed [47:0] k2       = mul_i * ref_diff;
+            wire signed [47:0] k3       = mul_q * ref_sum;
+            wire signed [47:0] sum_re   = k1 - k3;
+            wire signed [47:0] sum_im   = k1 + k2;
 
             // Correction limited to s17, which saturates the s16 tap the same way
             wire signed [46:0] exact_re = sum_re[46:0];
             wire signed [46:0] exact_im = sum_im[46:0];
             wire signed [46:0] corr_re  = exact_re >>> shift_last;
             wire signed [46:0] corr_im  = exact_im >>> shift_last;
-            wire               over_re = (corr_re[46:16] != {31{corr_re[46]}});
-            wire               over_im = (corr_im[46:16] != {31{corr_im[46]}});
-            wire        [16:0] step_re = over_re ? {corr_re[46], {16{!corr_re[46]}}} : corr_re[16:0];
-            wire        [16:0] step_im = over_im ? {corr_im[46], {16{!corr_im[46]}}} : corr_im[16:0];
+            wire               over_re  = (corr_re[46:16] != {31{corr_re[46]}});
+            wire               over_im  = (corr_im[46:16] != {31{corr_im[46]}});
+            wire        [16:0] step_re  = over_re ? {corr_re[46], {16{!corr_re[46]}}} : corr_re[16:0];
+            wire        [16:0] step_im  = over_im ? {corr_im[46], {16{!corr_im[46]}}} : corr_im[16:0];
 
             // Tap update from the correction formed four cycles earlier
-            wire signed [16:0] old_step_re = step_line[204 + 34 * lane +: 17];
-            wire signed [16:0] old_step_im = step_line[221 + 34 * lane +: 17];
-            wire signed [17:0] new_re = {{2{tap[15]}}, tap[15:0]} + {old_step_re[16], old_step_re};
-            wire signed [17:0] new_im = {{2{tap[31]}}, tap[31:16]} + {old_step_im[16], old_step_im};
-            wire        [15:0] sat_re = (new_re[17:15] == 3'b000 || new_re[17:15] == 3'b111) ? new_re[15:0] : {new_re[17], {15{!new_re[17]}}};
-            wire        [15:0] sat_im = (new_im[17:15] == 3'b000 || new_im[17:15] == 3'b111) ? new_im[15:0] : {new_im[17], {15{!new_im[17]}}};
+            wire signed [16:0] late_re  = step_line[204 + 34 * lane +: 17];
+            wire signed [16:0] late_im  = step_line[221 + 34 * lane +: 17];
+            wire signed [17:0] new_re   = {{2{tap[15]}}, tap[15:0]} + {late_re[16], late_re};
+            wire signed [17:0] new_im   = {{2{tap[31]}}, tap[31:16]} + {late_im[16], late_im};
+            wire               keep_re  = (new_re[17:15] == 3'b000) || (new_re[17:15] == 3'b111);
+            wire               keep_im  = (new_im[17:15] == 3'b000) || (new_im[17:15] == 3'b111);
+            wire        [15:0] sat_re   = keep_re ? new_re[15:0] : {new_re[17], {15{!new_re[17]}}};
+            wire        [15:0] sat_im   = keep_im ? new_im[15:0] : {new_im[17], {15{!new_im[17]}}};
 
             assign lane_re[43 * lane +: 43]   = sum_re[42:0];
             assign lane_im[43 * lane +: 43]   = sum_im[42:0];
