@@ -89,15 +89,15 @@ module bkest (
     // One multiplier pair serves e, r_i and r_q in the three cycles after the
     // sample. All three stay inside s31 because dq is s15, so the limit of e at
     // 2^32 - 1 never applies and P never reaches bit 30.
-    wire signed [14:0] dq_i     = b_d_i[22:8];
-    wire signed [14:0] dq_q     = b_d_q[22:8];
-    wire signed [14:0] factor_a = step[2] ? dq_q : dq_i;
-    wire signed [14:0] factor_b = step[0] ? dq_i : dq_last_i;
-    wire signed [14:0] factor_c = step[2] ? dq_i : dq_q;
-    wire signed [14:0] factor_d = step[0] ? dq_q : dq_last_q;
+    wire signed [14:0] dq_i       = b_d_i[22:8];
+    wire signed [14:0] dq_q       = b_d_q[22:8];
+    wire signed [14:0] factor_a   = step[2] ? dq_q : dq_i;
+    wire signed [14:0] factor_b   = step[0] ? dq_i : dq_last_i;
+    wire signed [14:0] factor_c   = step[2] ? dq_i : dq_q;
+    wire signed [14:0] factor_d   = step[0] ? dq_q : dq_last_q;
     wire signed [29:0] product_ab = factor_a * factor_b;
     wire signed [29:0] product_cd = factor_c * factor_d;
-    wire signed [30:0] term = step[2] ? product_ab - product_cd : product_ab + product_cd;
+    wire signed [30:0] term       = step[2] ? product_ab - product_cd : product_ab + product_cd;
 
     reg  [29:0] power;
     reg  [30:0] corr_i;
