@@ -10,17 +10,18 @@ module axi_regs (
     output wire        axi_wready,
     input  wire [31:0] axi_wdata,
     input  wire [3:0]  axi_wstrb,
-    output reg         axi_bvalid,
+    output wire        axi_bvalid,
     input  wire        axi_bready,
     output wire [1:0]  axi_bresp,
     input  wire        axi_arvalid,
     output wire        axi_arready,
     input  wire [11:0] axi_araddr,
-    output reg         axi_rvalid,
+    output wire        axi_rvalid,
     input  wire        axi_rready,
     output reg  [31:0] axi_rdata,
     output wire [1:0]  axi_rresp,
     input  wire        clk_cfg,
+    input  wire        rst_cfg_n,
     input  wire        rst_cfg,
     input  wire        xhold_cfg,
     input  wire        notice_d4,
@@ -86,12 +87,14 @@ module axi_regs (
     // Address decode
     // -------------------------------------------------------------------------
     reg         waiting;
+    reg         bvalid;
+    reg         rvalid;
     reg  [1:0]  resp;
     reg         mapped;
     reg         core_reg;
     reg         read_only;
 
-    wire        idle        = ~waiting & ~axi_bvalid & ~axi_rvalid & ~rst_cfg;
+    wire        idle        = ~waiting & ~bvalid & ~rvalid & ~rst_cfg;
     wire        write_offer = axi_awvalid & axi_wvalid;
     wire        write_take  = idle & write_offer;
     wire        read_take   = idle & axi_arvalid & ~write_offer;
@@ -146,9 +149,14 @@ module axi_regs (
     wire answer_now    = take & ~raise;
     wire answer_late   = waiting & (core_reset | (ack_sync == request));
 
-    assign axi_awready = write_take;
-    assign axi_wready  = write_take;
-    assign axi_arready = read_take;
+    // The port reset also gates the handshake outputs, so that they are low
+    // from its assertion on and not only once rst_cfg has passed its flops.
+    // An access the gate hides is abandoned by rst_cfg two cycles later.
+    assign axi_awready = write_take & rst_cfg_n;
+    assign axi_wready  = write_take & rst_cfg_n;
+    assign axi_arready = read_take & rst_cfg_n;
+    assign axi_bvalid  = bvalid & rst_cfg_n;
+    assign axi_rvalid  = rvalid & rst_cfg_n;
     assign axi_bresp   = resp;
     assign axi_rresp   = resp;
 
@@ -166,20 +174,20 @@ module axi_regs (
 
     always @(posedge clk_cfg) begin
         if (rst_cfg)
-            axi_bvalid <= 1'b0;
+            bvalid <= 1'b0;
         else if ((answer_now & write_take) | (answer_late & req_write))
-            axi_bvalid <= 1'b1;
+            bvalid <= 1'b1;
         else if (axi_bready)
-            axi_bvalid <= 1'b0;
+            bvalid <= 1'b0;
     end
 
     always @(posedge clk_cfg) begin
         if (rst_cfg)
-            axi_rvalid <= 1'b0;
+            rvalid <= 1'b0;
         else if ((answer_now & read_take) | (answer_late & ~req_write))
-            axi_rvalid <= 1'b1;
+            rvalid <= 1'b1;
         else if (axi_rready)
-            axi_rvalid <= 1'b0;
+            rvalid <= 1'b0;
     end
 
     // response code and read data

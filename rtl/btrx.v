@@ -472,6 +472,7 @@ module btrx #(
         .axi_rdata        (axi_rdata),
         .axi_rresp        (axi_rresp),
         .clk_cfg          (clk_cfg),
+        .rst_cfg_n        (rst_cfg_n),
         .rst_cfg          (rst_cfg),
         .xhold_cfg        (xhold_cfg),
         .notice_d4        (notice_d4),

@@ -113,7 +113,10 @@ module out_fifo (
     assign read_bin[1] = read_bin[2] ^ read_gray[1];
     assign read_bin[0] = read_bin[1] ^ read_gray[0];
     assign read_next   = read_bin + 4'd1;
-    assign pop         = (write_gray_sync != read_gray) & ~rst_bt & ~core_reset;
+
+    // Words leave at most every second cycle, so consecutive mdm_valid pulses
+    // have a low cycle between them.
+    assign pop = (write_gray_sync != read_gray) & ~mdm_valid & ~rst_bt & ~core_reset;
 
     // While the write side is in reset the read pointer follows the write
     // pointer, so nothing written before the reset is sent after it.

@@ -111,6 +111,7 @@ module axi_regs_tb;
         .axi_rdata        (axi_rdata),
         .axi_rresp        (axi_rresp),
         .clk_cfg          (clk_cfg),
+        .rst_cfg_n        (~cfg_reset_request),
         .rst_cfg          (rst_cfg),
         .xhold_cfg        (xhold_cfg),
         .notice_d4        (rst_d4),
@@ -225,13 +226,13 @@ module axi_regs_tb;
     // sampled just before each rising edge
     always @(negedge clk_cfg) begin
         #900;
-        if (rst_cfg) begin
+        if (rst_cfg || cfg_reset_request) begin
             cfg_reset_cycles = cfg_reset_cycles + 1;
             outstanding = 0;
         end else begin
             cfg_reset_cycles = 0;
         end
-        if (cfg_reset_cycles > 1 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+        if ((cfg_reset_request || cfg_reset_cycles > 0) && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
             fail("ready or valid high in the clk_cfg reset");
         if (axi_awready !== axi_wready)
             fail("awready and wready differ");
@@ -658,7 +659,7 @@ module axi_regs_tb;
                     axi_wdata   = 32'd1;
                     axi_bready  = 1'b1;
                     @(posedge clk_cfg);
-                    while (!axi_awready)
+                    while (!axi_awready && !cfg_reset_request)
                         @(posedge clk_cfg);
                     @(negedge clk_cfg);
                     axi_awvalid = 1'b0;

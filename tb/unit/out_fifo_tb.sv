@@ -114,6 +114,7 @@ module out_fifo_tb;
     integer     received      = 0;
     integer     core_age      = 0;
     reg         modem_reset   = 1'b0;
+    reg         valid_before  = 1'b0;
 
     always @(negedge clk_bt) begin
         if (rst_d4)
@@ -121,6 +122,8 @@ module out_fifo_tb;
         else
             core_age = 0;
         if (mdm_valid) begin
+            if (valid_before)
+                fail("mdm_valid in two successive cycles");
             if (modem_reset)
                 fail("mdm_valid during the clk_bt reset");
             if (core_age > 4)
@@ -134,7 +137,8 @@ module out_fifo_tb;
             last_word = {mdm_i, mdm_q};
             received  = received + 1;
         end
-        modem_reset = rst_bt;
+        modem_reset  = rst_bt;
+        valid_before = mdm_valid;
     end
 
     // -------------------------------------------------------------------------
