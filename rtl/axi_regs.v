@@ -2,7 +2,9 @@
 // axi_regs.v  AXI4-Lite slave and register crossing
 // =============================================================================
 
-module axi_regs (
+module axi_regs #(
+    parameter CF_MACS = 5
+) (
     input  wire        axi_awvalid,
     output wire        axi_awready,
     input  wire [11:0] axi_awaddr,
@@ -241,7 +243,9 @@ module axi_regs (
     // -------------------------------------------------------------------------
     // clk_d4 register file
     // -------------------------------------------------------------------------
-    axi_regs_d4 u_file (
+    axi_regs_d4 #(
+        .CF_MACS (CF_MACS)
+    ) u_file (
         .clk              (clk_d4),
         .rst              (rst_d4),
         .xhold            (xhold_d4),

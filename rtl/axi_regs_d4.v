@@ -2,7 +2,9 @@
 // axi_regs_d4.v  clk_d4 register file and table port master
 // =============================================================================
 
-module axi_regs_d4 (
+module axi_regs_d4 #(
+    parameter CF_MACS = 5
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        xhold,
@@ -54,6 +56,10 @@ module axi_regs_d4 (
     localparam [4:0] TBL_DATA1     = 5'd19;
     localparam [4:0] TBL_CMD       = 5'd20;
 
+    // table selects
+    localparam [3:0] SEL_COEF      = 4'd5;
+    localparam [3:0] SEL_LAST      = 4'd4 + CF_MACS;
+
     // -------------------------------------------------------------------------
     // Synchronizers
     // -------------------------------------------------------------------------
@@ -95,10 +101,10 @@ module axi_regs_d4 (
     wire        fresh       = (request_sync ^ request_seen) & ~rst & ~cfg_reset & ~tbl_req;
     wire        do_write    = fresh & req_write;
     wire        do_read     = fresh & ~req_write;
-    wire        coef_table  = (tbl_sel >= 4'd5) & (tbl_sel <= 4'd9);
+    wire        coef_table  = (tbl_sel >= SEL_COEF) & (tbl_sel <= SEL_LAST);
     wire        cmd_read    = req_wdata == 32'd1;
     wire        cmd_write   = req_wdata == 32'd2;
-    wire        cmd_refused = ~(cmd_read | cmd_write) | (tbl_sel > 4'd9) | (coef_table & (tbl_index[6] | run));
+    wire        cmd_refused = ~(cmd_read | cmd_write) | (tbl_sel > SEL_LAST) | (coef_table & (tbl_index[6] | run));
     wire        is_cmd      = req_index == TBL_CMD;
     wire        start_table = do_write & is_cmd & ~cmd_refused;
     wire        tbl_done    = tbl_ack_retune | tbl_ack_lms | tbl_ack_chf;

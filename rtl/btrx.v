@@ -453,7 +453,9 @@ module btrx #(
         .tune_busy        (tune_busy)
     );
 
-    axi_regs u_axi_regs (
+    axi_regs #(
+        .CF_MACS (CF_MACS)
+    ) u_axi_regs (
         .axi_awvalid      (axi_awvalid),
         .axi_awready      (axi_awready),
         .axi_awaddr       (axi_awaddr),

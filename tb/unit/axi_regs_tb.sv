@@ -4,7 +4,11 @@
 
 `timescale 1ps/1ps
 
-module axi_regs_tb;
+module axi_regs_tb #(
+    parameter CF_MACS = 5
+);
+
+    localparam integer LAST = 4 + CF_MACS;
 
     // -------------------------------------------------------------------------
     // Clocks and resets
@@ -92,7 +96,9 @@ module axi_regs_tb;
     reg         tbl_ack_chf = 1'b0;
     reg  [63:0] tbl_rdata_chf = 64'd0;
 
-    axi_regs dut (
+    axi_regs #(
+        .CF_MACS (CF_MACS)
+    ) dut (
         .axi_awvalid      (axi_awvalid),
         .axi_awready      (axi_awready),
         .axi_awaddr       (axi_awaddr),
@@ -160,9 +166,9 @@ module axi_regs_tb;
     endtask
 
     // -------------------------------------------------------------------------
-    // Table slaves: 128 words of select 0 to 4, 64 of 5 to 9
+    // Table slaves: 128 words of select 0 to 4, 64 of the coefficient selects
     // -------------------------------------------------------------------------
-    reg [63:0] table_mem [0:9][0:127];
+    reg [63:0] table_mem [0:15][0:127];
     integer    slave_delay    = 0;
     integer    table_accesses = 0;
 
@@ -178,8 +184,8 @@ module axi_regs_tb;
             tbl_ack_lms    = 1'b0;
             tbl_ack_chf    = 1'b0;
             if (tbl_req && !rst_d4) begin
-                if (tbl_sel > 9)
-                    fail("table request with a select above 9");
+                if (tbl_sel > LAST)
+                    fail("table request with a select above the last slice");
                 if (tbl_sel >= 5 && (tbl_index > 63 || run))
                     fail("coefficient request that must be refused");
                 wait_cycles = slave_delay;
@@ -426,7 +432,7 @@ module axi_regs_tb;
     reg        toggle_before;
 
     initial begin
-        for (k = 0; k < 10; k = k + 1)
+        for (k = 0; k <= LAST; k = k + 1)
             for (n = 0; n < 128; n = n + 1)
                 table_mem[k][n] = {$urandom, $urandom} & ((k >= 5) ? 64'h1f_ffff : {64{1'b1}});
 
@@ -508,7 +514,7 @@ module axi_regs_tb;
         expect_read (12'h010, 32'h0, OKAY, "CTRL untouched by an aliased write");
 
         // table window, every select
-        for (k = 0; k < 10; k = k + 1) begin
+        for (k = 0; k <= LAST; k = k + 1) begin
             slave_delay = k % 4;
             n = (k >= 5) ? (k * 7) % 64 : (k * 29) % 128;
             word = {$urandom, $urandom};
@@ -522,13 +528,13 @@ module axi_regs_tb;
         end
         slave_delay = 0;
         table_command(4'd4, 7'd127, 64'd0, 1'b0, OKAY);
-        table_command(4'd9, 7'd63,  64'd0, 1'b0, OKAY);
+        table_command(LAST, 7'd63,  64'd0, 1'b0, OKAY);
 
         // refused table commands
-        table_command(4'd10, 7'd0,  64'd0, 1'b0, SLVERR);
+        table_command(LAST + 1, 7'd0,  64'd0, 1'b0, SLVERR);
         table_command(4'd15, 7'd0,  64'd0, 1'b1, SLVERR);
         table_command(4'd5,  7'd64, 64'd0, 1'b0, SLVERR);
-        table_command(4'd9,  7'd127, 64'd0, 1'b1, SLVERR);
+        table_command(LAST,  7'd127, 64'd0, 1'b1, SLVERR);
         expect_write(12'h040, 32'd3, 4'hf, OKAY, "TBL_SEL write");
         accesses_before = table_accesses;
         expect_write(12'h050, 32'd0,     4'hf, SLVERR, "TBL_CMD 0 refused");

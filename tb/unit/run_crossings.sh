@@ -64,4 +64,17 @@ for unit in retune out_fifo axi_regs; do
     done
 done
 
+# -----------------------------------------------------------------------------
+# Register file with four channel-filter slices
+# -----------------------------------------------------------------------------
+dir=$work/axi_regs.slices4
+if verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module axi_regs_tb -GCF_MACS=4 \
+        -Mdir "$dir" tb/unit/axi_regs_tb.sv ${sources[axi_regs]} rtl/sync_2ff.v > "$dir.build.log" 2>&1; then
+    "$dir/Vaxi_regs_tb" +verilator+seed+1 | grep -v '^- ' > "$dir.log" || true
+    check "$dir.log" axi_regs
+else
+    echo "FAIL  axi_regs: build, see $dir.build.log"
+    failed=1
+fi
+
 exit $failed
