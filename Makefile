@@ -7,6 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/btrx.toml
 JOBS    ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci model-test cases units bench mutants coverage early check-floorplan \
         hop-latency xstate signoff clean
@@ -28,7 +29,10 @@ cases:
 # -----------------------------------------------------------------------------
 
 units:
-	bash tb/unit/run_all.sh
+	bash tb/unit/run_clocks.sh
+	bash tb/unit/run_frontend.sh
+	bash tb/unit/run_backend.sh
+	bash tb/unit/run_crossings.sh
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench
@@ -39,11 +43,22 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff_coverage
 
+KIT_SEQ    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_FILES  = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS = tb/macros/*.v tb/unit/icg_model.v $(KIT_SEQ)
+VERILATE   = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3
+
 hop-latency:
-	bash tb/run_hop_latency.sh
+	mkdir -p build/hop_latency
+	$(VERILATE) --top-module hop_latency_tb -Mdir build/hop_latency tb/hop_latency_tb.sv $(RTL_FILES) $(SIM_MODELS)
+	build/hop_latency/Vhop_latency_tb | tee build/hop_latency.log
+	grep -q '^PASS hop_latency' build/hop_latency.log
 
 xstate:
-	bash tb/run_xstate.sh
+	mkdir -p build/xstate
+	iverilog -g2012 -o build/xstate/xstate.vvp tb/xstate_tb.v $(RTL_FILES) $(SIM_MODELS)
+	vvp -n build/xstate/xstate.vvp | tee build/xstate.log
+	grep -q '^PASS xstate' build/xstate.log
 
 # -----------------------------------------------------------------------------
 # Implementation flow
@@ -58,7 +73,7 @@ early: build/flow/results/place_global.odb
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test bench flow-ci early check-floorplan
+ci: model-test bench hop-latency xstate flow-ci early check-floorplan
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full

@@ -71,9 +71,18 @@
       "tb/btrx_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hops",
+      "+test=axi",
+      "+test=reset_alone",
+      "+test=reset_sweep_axi",
+      "+test=reset_sweep_hop",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -186,7 +186,7 @@ Select   Table                             Index    Bits        Word
 =======  ================================  =======  ==========  ==================================
 0        tuning table                      0-127    64          specification, section 5
 1-4      weight macro 0 to 3               0-127    64          specification, section 4.6
-5-9      coefficients of slice 0 to 4      0-63     21          specification, section 4.7
+5-8      coefficients of slice 0 to 3      0-63     21          specification, section 4.7
 =======  ================================  =======  ==========  ==================================
 
 On a read of a 21-bit word, TBL_DATA0 bits [31:21] and TBL_DATA1 read as zero.
@@ -204,7 +204,7 @@ Case                                                Outcome
 TBL_CMD while a retune reads the tuning macro or    the access waits until the macro is free, at most 2 clk_d4
 lms swaps weights                                   cycles per retune or swap
 TBL_CMD on a coefficient table with RUN set         SLVERR, nothing changed
-TBL_CMD with TBL_SEL above 9 or with TBL_INDEX      SLVERR, nothing changed
+TBL_CMD with TBL_SEL above 8 or with TBL_INDEX      SLVERR, nothing changed
 above 63 on a coefficient table
 TBL_CMD with a value other than 1 or 2              SLVERR, nothing changed
 any clk_d4 register access while the clk_d4 side    SLVERR at once, no request raised

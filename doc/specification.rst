@@ -14,7 +14,7 @@ Bluetooth combo chip. It takes the Wi-Fi converter's complex sample stream at
 1,062.5 MS/s, moves the Bluetooth hop channel to zero frequency, decimates by
 32, removes the strongest nearby Wi-Fi component, filters the channel and
 resamples it to 8 MS/s for the modem. The block is one flat ASAP7 level with
-the top module ``btrx``, about 50,000 instances and 19 SRAM macros.
+the top module ``btrx`` and 17 SRAM macros.
 
 The datapath is rate-locked to the converter. Every stage takes and delivers
 samples at a fixed cadence, so the position of a sample in the pipeline is a
@@ -43,7 +43,7 @@ Clock      Source                          Period (ps)   Domain
 clk_adc    port                            941.176       adc_if, mixer, pack_d2, landing, phase counter
 clk_d2     gate on clk_adc, divide by 2    1,882.353     hb1, pack_d4
 clk_d4     gate on clk_adc, divide by 4    3,764.706     hb2 to farrow, retune core, FIFO write side,
-                                                         register file, all 19 macros
+                                                         register file, all 17 macros
 clk_cfg    port, asynchronous              1,882.353     AXI4-Lite slave
 clk_bt     port, asynchronous              7,812.5       hop capture, FIFO read side, modem outputs
 =========  ==============================  ============  ============================================
@@ -241,8 +241,10 @@ The table gives each unit with its clock, its rate and the macros it owns.
       rstgen      all                                          reset synchronizers
 ====  ==========  ===========  ==============================  =================================
 
-The channel filter has ``CF_MACS`` slices of eight taps. CF_MACS is 5, which
-gives 40 taps and 19 macros.
+The channel filter has ``CF_MACS`` slices of eight taps. CF_MACS is 4, which
+gives 32 taps and 17 macros. It was set after the first synthesis, which gave
+about 115,000 cells with five slices, so that the instance count comes nearest
+the planned 50,000 (runs/, first synthesis).
 
 4.2 Number formats
 ------------------
@@ -434,15 +436,15 @@ and I in [47:32] and Q in [63:48] for the higher.
 4.7 Channel filter
 ------------------
 
-chf is a 40-tap real-coefficient filter applied to I and Q alike,
-``w[n] = sat18(rnd(sum c_k v[n-k], 16))`` for k = 0 to 39. The coefficients
+chf is a 32-tap real-coefficient filter applied to I and Q alike,
+``w[n] = sat18(rnd(sum c_k v[n-k], 16))`` for k = 0 to 31. The coefficients
 are s18 and belong to one of eight sets. Slice s holds taps 8s to 8s + 7 of
 every set in its fakeram7_64x21, tap 8s + t of set S at address 8S + t, in bits
 [17:0]. Bits [20:18] are not used. The slices form one delay line. A sample
 leaving slice s is written into slice s + 1's history macro, and the slices'
 partial sums are added at the end of each eight-cycle frame. Each slice reads
 one history word and one coefficient per clk_d4 cycle. The set in force for
-sample n is the set of sample n's tag, for all 40 taps.
+sample n is the set of sample n's tag, for all 32 taps.
 
 4.8 Farrow resampler
 --------------------
@@ -495,15 +497,15 @@ counted. With the nominal step the FIFO holds at most two words.
 5 Memories
 ==========
 
-All 19 macros are clocked by clk_d4 and reached through wrappers in rtl/. The
+All 17 macros are clocked by clk_d4 and reached through wrappers in rtl/. The
 table lists them.
 
 =========================  ==================  =====  ==============  ==========================================
 Group                      Kit macro           Count  Size (um)       Contents
 =========================  ==================  =====  ==============  ==========================================
 decimator history          fakeregfile_32x46   4      6.08 x 16.80    even and odd phase of dec4 and dec5
-channel-filter history     fakeregfile_32x46   5      6.08 x 16.80    one slice's samples, 23-bit I and Q
-channel-filter coefficients fakeram7_64x21     5      5.51 x 11.20    8 sets of 8 taps, s18
+channel-filter history     fakeregfile_32x46   4      6.08 x 16.80    one slice's samples, 23-bit I and Q
+channel-filter coefficients fakeram7_64x21     4      5.51 x 11.20    8 sets of 8 taps, s18
 tuning table               fakeram7_128x64     1      16.72 x 21.60   per channel: increment, step and set
 canceller weights          fakeram7_128x64     4      16.72 x 21.60   per channel: 2 complex taps per macro
 =========================  ==================  =====  ==============  ==========================================
@@ -644,7 +646,7 @@ the supply per rail, with 1.5 mW for each macro.
 The clk_adc pin is at the inside corner, the centre of the outline's bounding
 box, and the two divider gates sit beside it. Below them are three subtrees.
 clk_adc and clk_d2 serve only the front end, and clk_d4 spans the die and its
-19 macros. Every cross-ratio register is in the front end, so the three trees
+17 macros. Every cross-ratio register is in the front end, so the three trees
 need to agree only there. The budget at the slow corner is given below.
 
 ================================================  ==============================

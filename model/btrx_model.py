@@ -375,11 +375,12 @@ def lms(u5, estimate, table, weights, run=True):
 # Channel filter
 # -----------------------------------------------------------------------------
 
-CHF_TAPS = 40
+CF_MACS = 4
+CHF_TAPS = 8 * CF_MACS
 
 
 def chf(v, table, coefs):
-    """coefs maps a coefficient set to its 40 s18 taps."""
+    """coefs maps a coefficient set to its CHF_TAPS s18 taps."""
     hist_i = [0] * CHF_TAPS
     hist_q = [0] * CHF_TAPS
     out_i, out_q = [], []
@@ -507,7 +508,7 @@ D4_LIVE_EDGE = 175
 # clk_d4 edge at which farrow takes u5 sample j.  Only the tag wait of a fourth
 # hop in flight depends on it, so it must be set from the RTL before such a
 # case is generated.
-FARROW_DELAY = 161
+FARROW_DELAY = 173
 
 
 def adc_time(edge):

@@ -57,7 +57,7 @@ def increment(channel):
 
 
 def lowpass(cutoff, window, gain):
-    """40 s18 taps, cutoff in Hz at 33.2 MS/s, DC gain exactly gain."""
+    """CHF_TAPS s18 taps, cutoff in Hz at 33.2 MS/s, DC gain exactly gain."""
     position = np.arange(model.CHF_TAPS) - (model.CHF_TAPS - 1) / 2
     ideal = np.sinc(2 * cutoff / OUTPUT_RATE * position) * window(model.CHF_TAPS)
     taps = np.round(ideal / ideal.sum() * gain * 65536).astype(int)

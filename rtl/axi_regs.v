@@ -3,7 +3,7 @@
 // =============================================================================
 
 module axi_regs #(
-    parameter CF_MACS = 5
+    parameter CF_MACS = 4
 ) (
     input  wire        axi_awvalid,
     output wire        axi_awready,

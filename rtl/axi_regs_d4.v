@@ -3,7 +3,7 @@
 // =============================================================================
 
 module axi_regs_d4 #(
-    parameter CF_MACS = 5
+    parameter CF_MACS = 4
 ) (
     input  wire        clk,
     input  wire        rst,

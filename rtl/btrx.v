@@ -3,7 +3,7 @@
 // =============================================================================
 
 module btrx #(
-    parameter CF_MACS = 5
+    parameter CF_MACS = 4
 ) (
     input  wire        clk_adc,
     input  wire        rst_adc_n,

@@ -1,9 +1,9 @@
 // ===========================================================================
-// chf.v  40-tap channel filter of CF_MACS macro slices
+// chf.v  channel filter of CF_MACS eight-tap macro slices
 // ===========================================================================
 
 module chf #(
-    parameter CF_MACS = 5
+    parameter CF_MACS = 4
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -18,6 +18,7 @@ module btrx_tb;
   localparam longint D4_P   = 4 * ADC_P;
   localparam longint LCM_P  = 7351092;
   localparam longint REL0   = 94100;
+  localparam int     LAST_SEL = 8;
 
   localparam longint ADC_MIN = 4 * ADC_P;
   localparam longint BT_MIN  = 4 * BT_P;
@@ -1344,7 +1345,7 @@ module btrx_tb;
         A_TBL_DATA0: d0 = d;
         A_TBL_DATA1: d1 = d;
         A_TBL_CMD: begin
-          if (d == 32'd2 && sel <= 9)
+          if (d == 32'd2 && sel <= LAST_SEL)
             case_tbl[tkey(sel, idx)] = {d1, d0} & tmask(sel);
         end
         default: ;
@@ -2271,7 +2272,7 @@ module btrx_tb;
       rd_expect("axi.decerr_no_change", rw[i].addr, rw[i].reset);
 
     // the table window on every select
-    for (int sel = 0; sel <= 9; sel++) begin
+    for (int sel = 0; sel <= LAST_SEL; sel++) begin
       int indices [4];
       indices = '{0, 1, (sel >= 5) ? 63 : 127, (sel >= 5) ? 37 : 78};
       foreach (indices[i]) begin
@@ -2279,7 +2280,7 @@ module btrx_tb;
         tbl_write("axi.table_window", sel, indices[i], w);
       end
     end
-    for (int sel = 0; sel <= 9; sel++) begin
+    for (int sel = 0; sel <= LAST_SEL; sel++) begin
       int indices [4];
       indices = '{0, 1, (sel >= 5) ? 63 : 127, (sel >= 5) ? 37 : 78};
       foreach (indices[i]) begin
@@ -2291,7 +2292,7 @@ module btrx_tb;
 
     // refused table commands change nothing
     tbl_read("axi.setup", 2, 1, w);
-    for (int sel = 10; sel <= 15; sel++) begin
+    for (int sel = LAST_SEL + 1; sel <= 15; sel++) begin
       wr("axi.slverr_table", A_TBL_SEL, 32'(sel));
       wr("axi.slverr_table", A_TBL_INDEX, 32'd1);
       wr("axi.slverr_table", A_TBL_DATA0, 32'h1357_9BDF);
@@ -2303,7 +2304,7 @@ module btrx_tb;
     end
     sel_cache = -1;
     idx_cache = -1;
-    for (int sel = 5; sel <= 9; sel++) begin
+    for (int sel = 5; sel <= LAST_SEL; sel++) begin
       tbl_select("axi.slverr_table", sel, 64 + sel);
       wr("axi.slverr_table", A_TBL_DATA0, 32'h0001_1111);
       wr("axi.slverr_table", A_TBL_CMD, 32'd2, SLVERR);
@@ -2319,7 +2320,7 @@ module btrx_tb;
         wr("axi.slverr_table", A_TBL_CMD, cmds[i], SLVERR);
       rd_expect("axi.slverr_table", A_TBL_DATA0, 32'h0BAD_0BAD);
     end
-    for (int sel = 0; sel <= 9; sel++) begin
+    for (int sel = 0; sel <= LAST_SEL; sel++) begin
       keys.push_back(tkey(sel, 1));
       keys.push_back(tkey(sel, 37));
     end
@@ -2327,7 +2328,7 @@ module btrx_tb;
 
     // coefficient tables with RUN set and clear
     wr("axi.coef_run", A_CTRL, 32'd1);
-    for (int sel = 5; sel <= 9; sel++) begin
+    for (int sel = 5; sel <= LAST_SEL; sel++) begin
       tbl_select("axi.coef_run", sel, 1);
       wr("axi.coef_run", A_TBL_DATA0, 32'h000A_AAAA);
       wr("axi.coef_run", A_TBL_CMD, 32'd2, SLVERR);
@@ -2339,7 +2340,7 @@ module btrx_tb;
     tbl_write("axi.coef_run", 3, 1, 64'h0123_4567_89AB_CDEF);
     wr("axi.coef_run", A_CTRL, 32'd0);
     keys.delete();
-    for (int sel = 5; sel <= 9; sel++)
+    for (int sel = 5; sel <= LAST_SEL; sel++)
       keys.push_back(tkey(sel, 1));
     tbl_verify("axi.coef_run", keys);
     tbl_write("axi.coef_run", 7, 1, 64'h0000_0000_0015_5555);
@@ -2401,7 +2402,7 @@ module btrx_tb;
       wait_until(t + 200000 + 1000);
       wait_core_ready("reset.core_ready", 1'b1);
       keys.delete();
-      for (int sel = 0; sel <= 9; sel++)
+      for (int sel = 0; sel <= LAST_SEL; sel++)
         keys.push_back(tkey(sel, 0));
       tbl_verify("axi.table_kept_in_reset", keys);
     end
