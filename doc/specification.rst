@@ -175,11 +175,22 @@ rst_cfg_n alone      AXI slave idle, any access in flight         clk_d4 side fi
 
 While a side is in reset as seen through its notice, the receiving side of
 every toggle crossing copies the synchronized toggle into its detect register
-and its acknowledge toggle, so no change is detected. A side that is reset
-holds the source registers of its crossings (toggles, held data and Gray
-pointers) for a hold time before it clears them, so that the other side has
-certainly blocked the crossing first. A lone reset therefore neither invents
-nor drops a retune, and the FIFO never sends a stale or repeated word.
+and its acknowledge toggle, so no change is detected. The detect registers
+also follow the synchronized toggles during their own side's reset. A side
+that is reset holds the source registers of its crossings (request toggles,
+held data and Gray pointers) for a hold time before it clears them, so that
+the other side has certainly blocked the crossing first. An acknowledge toggle
+is not cleared but set equal to the synchronized request after the hold time,
+so that no round trip through the other side is needed within the reset. A
+lone reset therefore neither invents nor drops a retune, and the FIFO never
+sends a stale or repeated word.
+
+While a reset port is asserted, its interface takes no transfer. The AXI
+ready and valid outputs are held low from the assertion of rst_cfg_n on, by
+gating with the port itself, because the synchronized reset reaches the slave
+two clk_cfg edges later. mdm_valid and the hop slots follow the clk_bt reset
+after its two timed flip-flops, so a strobe at the first or second clk_bt edge
+of rst_bt_n may still be taken and one word may still leave.
 
 3.4 Minimum reset lengths
 -------------------------
@@ -489,9 +500,10 @@ reset run is 0.
 ----------------
 
 out_fifo has eight 32-bit entries in flip-flops and Gray-coded pointers
-synchronized by two stages each way. The read side pops one word per clk_bt
-cycle while it is not empty, and drives it on mdm_i and mdm_q with mdm_valid
-high for that one cycle. A word written while the FIFO is full is dropped and
+synchronized by two stages each way. The read side pops one word every
+second clk_bt cycle at most while it is not empty, and drives it on mdm_i and
+mdm_q with mdm_valid high for that one cycle, so mdm_valid is low for at least
+one cycle between words. A word written while the FIFO is full is dropped and
 counted. With the nominal step the FIFO holds at most two words.
 
 5 Memories
