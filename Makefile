@@ -9,7 +9,7 @@ CONFIG  := signoff/btrx.toml
 JOBS    ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci model-test cases units bench mutants coverage early check-floorplan \
+.PHONY: all ci model-test cases units bench function-ci mutants coverage early check-floorplan \
         hop-latency xstate signoff clean
 
 all: ci
@@ -36,6 +36,9 @@ units:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench
+
+function-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff_function
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff_mutants
@@ -73,7 +76,7 @@ early: build/flow/results/place_global.odb
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test bench hop-latency xstate flow-ci early check-floorplan
+ci: model-test units function-ci hop-latency xstate flow-ci early check-floorplan
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full

@@ -7,6 +7,7 @@
 module chf_tb;
 
     parameter VECTORS = "chf";
+    parameter SLICES  = 4;
 
     // ------------------------------------------------------------------------
     // Clock, reset and vectors
@@ -18,7 +19,7 @@ module chf_tb;
     always #1882 clk = ~clk;
 
     reg [31:0] config_words [0:2];
-    reg [20:0] coefs        [0:319];
+    reg [20:0] coefs        [0:64 * SLICES - 1];
     reg [47:0] samples      [0:1023];
     reg [35:0] expected_w   [0:1023];
 
@@ -50,7 +51,7 @@ module chf_tb;
     wire [1:0]  w_tag;
 
     chf #(
-        .CF_MACS (5)
+        .CF_MACS (SLICES)
     ) u_chf (
         .clk           (clk),
         .rst           (rst),
@@ -165,12 +166,12 @@ module chf_tb;
         rst = 1'b0;
 
         // coefficient tables, written and read back
-        for (slice = 0; slice < 5; slice = slice + 1) begin
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin
             for (n = 0; n < 64; n = n + 1) begin
                 table_access(5 + slice, n, 1'b1, {$random, 11'd0, coefs[64 * slice + n]});
             end
         end
-        for (slice = 0; slice < 5; slice = slice + 1) begin
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin
             for (n = 0; n < 64; n = n + 7) begin
                 table_access(5 + slice, n, 1'b0, 64'd0);
                 if (table_word !== {43'd0, coefs[64 * slice + n]}) begin
