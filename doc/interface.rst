@@ -101,10 +101,12 @@ pulses are at least one clk_bt cycle apart.
 ----------------
 
 The slave handles one transaction at a time. A write is accepted when
-axi_awvalid and axi_wvalid are both high; axi_awready and axi_wready are then
-high together for one cycle. A read is accepted when axi_arvalid is high and no
-write is being accepted; when a write and a read are offered in the same
-cycle the write is taken first. The response follows when the access has
+axi_awvalid and axi_wvalid are both high. In the next cycle axi_awready and
+axi_wready are high together for one cycle, and the handshake completes. A
+read is accepted in the same way, one cycle after axi_arvalid is high with no
+write offered. When a write and a read are offered in the same cycle the write
+is taken first. The readies are registered, so no path runs from a valid input
+to a ready output. The response follows when the access has
 finished. Address bits [1:0] are ignored. The responses are given below.
 
 =========  ======  ==============================================================
@@ -228,8 +230,8 @@ history macros                                      never reachable from the bus
 --------------------------
 
 While rst_cfg_n is asserted the slave holds every ready and valid output low.
-In the first cycle after the clk_cfg reset ends the slave accepts a
-transaction. While the clk_d4 side is in reset, STATUS.CORE_RESET is 1 and
+An offer in the first cycle after the clk_cfg reset ends is taken, with the
+readies high in the cycle after. While the clk_d4 side is in reset, STATUS.CORE_RESET is 1 and
 every access other than to ID and STATUS ends with SLVERR without reaching
 clk_d4. CORE_RESET follows the clk_d4 reset through a two-stage synchronizer,
 so it rises within three clk_cfg cycles of the clk_d4 reset and falls within

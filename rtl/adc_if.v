@@ -16,17 +16,23 @@ module adc_if (
 
     // sample_count is the index of the sample held in s_i and s_q. It resets
     // to all ones, so the first sample after reset is sample 0.
+    // The invalid count adds the registered flag, so that the port's 425 ps
+    // budget is not spent in series with a 32-bit carry chain.
+    reg invalid;
+
     always @(posedge clk) begin
         if (rst) begin
             s_i           <= 12'sd0;
             s_q           <= 12'sd0;
+            invalid       <= 1'b0;
             sample_count  <= 32'hffff_ffff;
             invalid_count <= 32'd0;
         end else begin
             s_i           <= adc_valid ? adc_i : 12'sd0;
             s_q           <= adc_valid ? adc_q : 12'sd0;
+            invalid       <= !adc_valid;
             sample_count  <= sample_count + 32'd1;
-            invalid_count <= invalid_count + {31'd0, !adc_valid};
+            invalid_count <= invalid_count + {31'd0, invalid};
         end
     end
 

@@ -96,12 +96,15 @@ module axi_regs #(
     reg         core_reg;
     reg         read_only;
 
+    reg         write_ready;
+    reg         read_ready;
+
     wire        idle        = ~waiting & ~bvalid & ~rvalid & ~rst_cfg;
     wire        write_offer = axi_awvalid & axi_wvalid;
-    wire        write_take  = idle & write_offer;
-    wire        read_take   = idle & axi_arvalid & ~write_offer;
+    wire        write_take  = write_ready & write_offer;
+    wire        read_take   = read_ready & axi_arvalid;
     wire        take        = write_take | read_take;
-    wire [9:0]  word        = write_offer ? axi_awaddr[11:2] : axi_araddr[11:2];
+    wire [9:0]  word        = write_ready ? axi_awaddr[11:2] : axi_araddr[11:2];
     wire        busy        = request ^ ack_sync;
     wire [31:0] status      = {30'd0, busy, core_reset};
 
@@ -145,7 +148,7 @@ module axi_regs #(
 
     // Decode errors go first, then the write checks, then the core state.
     wire refuse_decode = ~mapped;
-    wire refuse_write  = write_offer & ((axi_wstrb != 4'hf) | read_only);
+    wire refuse_write  = write_take & ((axi_wstrb != 4'hf) | read_only);
     wire refuse_core   = core_reg & core_reset;
     wire raise         = take & mapped & ~refuse_write & core_reg & ~core_reset;
     wire answer_now    = take & ~raise;
@@ -165,6 +168,18 @@ module axi_regs #(
     // -------------------------------------------------------------------------
     // Transaction state
     // -------------------------------------------------------------------------
+    // The readies rise in the cycle after the offer, so that no path runs
+    // from a valid input to a ready output within the 850 ps port budgets.
+    always @(posedge clk_cfg) begin
+        if (rst_cfg) begin
+            write_ready <= 1'b0;
+            read_ready  <= 1'b0;
+        end else begin
+            write_ready <= idle & write_offer & ~write_ready & ~read_ready;
+            read_ready  <= idle & axi_arvalid & ~write_offer & ~write_ready & ~read_ready;
+        end
+    end
+
     always @(posedge clk_cfg) begin
         if (rst_cfg)
             waiting <= 1'b0;
@@ -234,7 +249,7 @@ module axi_regs #(
             end
         end else if (raise) begin
             request   <= ~request;
-            req_write <= write_offer;
+            req_write <= write_take;
             req_index <= word[4:0];
             req_wdata <= axi_wdata;
         end
