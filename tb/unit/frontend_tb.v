@@ -396,10 +396,11 @@ module frontend_tb;
             if (index >= 0 && index < SAMPLES) begin
                 compare("s", index, {s_i, s_q}, {adc_word[index][24] ? adc_word[index][23:0] : 24'd0});
                 compare("cnt", index, sample_count, index);
+                // the count adds the registered flag, one edge after the sample
+                compare("inv", index, invalid_count, invalid_total);
                 if (!adc_word[index][24]) begin
                     invalid_total = invalid_total + 1;
                 end
-                compare("inv", index, invalid_count, invalid_total);
                 stamp_expected = 0;
                 for (landing = 0; landing < LANDINGS; landing = landing + 1) begin
                     if (edge_number >= land_word[landing][65:34] + S_FIRST + 1) begin
