@@ -1,0 +1,109 @@
+# ==============================================================================
+# flow/flow.mk : synthesis to detailed placement
+# ==============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_BUILD     = build/flow
+FLOW_CONFIG    = flow/config.mk
+FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/btrx/base
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, and RVT cells serve only as port driver and tap.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+                 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_RESULTS   = $(FLOW_BUILD)/results/asap7/btrx/base
+ORFS_REPORTS   = $(FLOW_BUILD)/reports/asap7/btrx/base
+FLOW_TIME      = env time -f '$@: %E elapsed, %M KB peak'
+
+FLOW_SDC       = constraints/flow.sdc constraints/func.sdc
+FLOW_RTL       = $(wildcard rtl/*.v design.json)
+FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# ORFS keeps yosys's netlist while the RTL is unchanged, but its database is
+# rebuilt every time, since a change of LEF list alone would not remake it.
+$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG)
+	rm -f $(ORFS_RESULTS)/1_synth.odb
+	$(FLOW_TIME) $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	grep -E 'cells$$|Chip area' $(ORFS_REPORTS)/synth_stat.txt
+
+.PHONY: synth
+synth: $(FLOW_BUILD)/synth.odb
+
+# ------------------------------------------------------------------------------
+# Own stages
+# ------------------------------------------------------------------------------
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb flow/floorplan.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/floorplan.tcl RUN_LOG_NAME_STEM=floorplan
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/pdn.tcl RUN_LOG_NAME_STEM=pdn
+
+$(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/pdn.odb flow/place_global.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/place_global.tcl RUN_LOG_NAME_STEM=place_global
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place_global.odb flow/place.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/place.tcl RUN_LOG_NAME_STEM=place
+
+.PHONY: floorplan pdn place_global place
+floorplan:    $(FLOW_BUILD)/floorplan.odb
+pdn:          $(FLOW_BUILD)/pdn.odb
+place_global: $(FLOW_BUILD)/place_global.odb
+place:        $(FLOW_BUILD)/place.odb
+
+# signoff's early run reads the globally placed database from results.
+$(FLOW_BUILD)/results/place_global.odb: $(FLOW_BUILD)/place_global.odb
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+CHECK_FLOORPLAN = openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-placed check-floorplan-bad
+check-floorplan: $(FLOW_BUILD)/place_global.odb
+	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) CHECK_STAGE=global $(CHECK_FLOORPLAN)
+
+check-floorplan-placed: $(FLOW_BUILD)/place.odb
+	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) CHECK_STAGE=detail $(CHECK_FLOORPLAN)
+
+# The check must fail on a broken layout and on settings that the layout
+# breaks, each for the planted reasons.
+check-floorplan-bad: $(FLOW_BUILD)/place.odb
+	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_floorplan.tcl
+	CHECK_ODB=$(FLOW_BUILD)/bad_floorplan.odb CHECK_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN) \
+	    > $(FLOW_BUILD)/bad_floorplan.log 2>&1 || true
+	grep -q 'is R90, not R0 or MY' $(FLOW_BUILD)/bad_floorplan.log
+	grep -q 'port clk_bt .* is not on the upper west edge' $(FLOW_BUILD)/bad_floorplan.log
+	grep -q 'port clk_bt is on M6, not M4' $(FLOW_BUILD)/bad_floorplan.log
+	grep -q 'chain 0 ends on a synchronizer.s first stage' $(FLOW_BUILD)/bad_floorplan.log
+	grep -q 'failures in' $(FLOW_BUILD)/bad_floorplan.log
+	CHECK_ODB=$< CHECK_CONFIG=tests/cases/bad_floorplan.mk $(CHECK_FLOORPLAN) \
+	    > $(FLOW_BUILD)/bad_settings.log 2>&1 || true
+	grep -q 'utilization .* planned 75% to 80%' $(FLOW_BUILD)/bad_settings.log
+	grep -q 'is on M4, not M6' $(FLOW_BUILD)/bad_settings.log
+	grep -q 'inside its halo' $(FLOW_BUILD)/bad_settings.log
+	grep -q 'routes signals up to M9' $(FLOW_BUILD)/bad_settings.log
+	grep -q 'chains per domain' $(FLOW_BUILD)/bad_settings.log
+	grep -q 'failures in' $(FLOW_BUILD)/bad_settings.log
+	@echo "check-floorplan-bad: the check failed on both bad inputs as planned"
+
+# ------------------------------------------------------------------------------
+# CI: synthesis through global placement
+# ------------------------------------------------------------------------------
+# The stages stop on unconstrained endpoints and unconnected supply pins, and
+# the floorplan check on illegal macros. Constraint names that match nothing
+# are only warnings in OpenSTA, so the stage logs are searched for them.
+.PHONY: flow-ci
+flow-ci: $(FLOW_BUILD)/results/place_global.odb check-floorplan
+	@! grep -HE 'STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/floorplan.log \
+	    $(FLOW_LOGS)/pdn.log $(FLOW_LOGS)/place_global.log \
+	    || { echo "flow-ci: a constraint matches nothing"; exit 1; }
