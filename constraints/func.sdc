@@ -99,16 +99,18 @@ set_output_delay {*}$fabric 850.0 [get_ports -filter "direction == output" axi_*
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# Each reset asserts asynchronously into its own sync_reset. Release is bounded
-# to one period of the domain's clock, like a crossing, and has no hold check.
+# rst_adc_n asserts asynchronously into its sync_reset, and its release is
+# bounded to one clk_adc period like a crossing, without a hold check.
 set_input_delay -clock clk_adc 0.0 [get_ports rst_adc_n]
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports rst_adc_n]
 set_false_path -hold -from [get_ports rst_adc_n]
 
+# rst_cfg_n likewise, with its release bounded to one clk_cfg period
 set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 set_max_delay 1882.353 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
+# rst_bt_n likewise, with its release bounded to one clk_bt period
 set_input_delay -clock clk_bt 0.0 [get_ports rst_bt_n]
 set_max_delay 7812.5 -ignore_clock_latency -from [get_ports rst_bt_n]
 set_false_path -hold -from [get_ports rst_bt_n]
@@ -117,9 +119,15 @@ set_false_path -hold -from [get_ports rst_bt_n]
 # Scan ports
 # ------------------------------------------------------------------------------
 # Chains 0 to 5 shift on the clk_adc group, 6 on clk_cfg and 7 on clk_bt.
-set_input_delay  {*}$converter 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  {*}$fabric    0.0 [get_ports {scan_in[6]}]
-set_input_delay  {*}$modem     0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$converter 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$fabric    0.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$modem     0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$converter 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$fabric    0.0 [get_ports {scan_out[6]}]
 set_output_delay {*}$modem     0.0 [get_ports {scan_out[7]}]
+
+# The scan ports carry no functional data and have no budget in this mode.
+# Every path through them is bounded to one 10 ns shift cycle instead, and
+# hold stays checked.
+set_max_delay 10000.0 -from [get_ports {scan_in[*]}]
+set_max_delay 10000.0 -to [get_ports {scan_out[*]}]

@@ -39,7 +39,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_* */fakereg
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
 
 # ------------------------------------------------------------------------------
-# Ports: budgets from the mean clock arrival
+# Ports: bounds from the mean clock arrival
 # ------------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
@@ -48,40 +48,43 @@ set modem     [at_mean_arrival clk_bt]
 set fabric    [at_mean_arrival clk_cfg]
 
 # Scan ports: the tester and the chip's scan routing take 3 ns of the 10 ns
-# shift cycle on each side.
-set_input_delay  {*}$converter -max 3000.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  {*}$converter -min 0.0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  {*}$fabric    -max 3000.0 [get_ports {scan_in[6]}]
-set_input_delay  {*}$fabric    -min 0.0    [get_ports {scan_in[6]}]
-set_input_delay  {*}$modem     -max 3000.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$modem     -min 0.0    [get_ports {scan_in[7]}]
-set_output_delay {*}$converter -max 3000.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay {*}$converter -min 0.0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay {*}$fabric    -max 3000.0 [get_ports {scan_out[6]}]
-set_output_delay {*}$fabric    -min 0.0    [get_ports {scan_out[6]}]
-set_output_delay {*}$modem     -max 3000.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$modem     -min 0.0    [get_ports {scan_out[7]}]
+# shift cycle on each side, so every path through a scan port is bounded to
+# 7 ns inside the block, and hold stays checked.
+set_input_delay  {*}$converter 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  {*}$fabric    0.0 [get_ports {scan_in[6]}]
+set_input_delay  {*}$modem     0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$converter 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$fabric    0.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$modem     0.0 [get_ports {scan_out[7]}]
+set_max_delay 7000.0 -from [get_ports {scan_in[*]}]
+set_max_delay 7000.0 -to [get_ports {scan_out[*]}]
 
-# Functional ports keep their functional budgets against the shift clocks.
-set_input_delay  {*}$converter 425.0  [get_ports {adc_i[*] adc_q[*] adc_valid}]
-set_input_delay  {*}$modem     3500.0 [get_ports {hop_strobe hop_channel[*]}]
-set_output_delay {*}$modem     3900.0 [get_ports {mdm_valid mdm_i[*] mdm_q[*]}]
-set_input_delay  {*}$fabric    850.0  [get_ports -filter "direction == input" axi_*]
-set_output_delay {*}$fabric    850.0  [get_ports -filter "direction == output" axi_*]
+# Functional ports carry nothing that is used in shift and have no budget
+# there. Each is bounded to one shift cycle, with its delay counted from the
+# mean clock arrival so that hold stays checked.
+set_input_delay  {*}$converter 0.0 [get_ports {adc_i[*] adc_q[*] adc_valid}]
+set_input_delay  {*}$modem     0.0 [get_ports {hop_strobe hop_channel[*]}]
+set_output_delay {*}$modem     0.0 [get_ports {mdm_valid mdm_i[*] mdm_q[*]}]
+set_input_delay  {*}$fabric    0.0 [get_ports -filter "direction == input" axi_*]
+set_output_delay {*}$fabric    0.0 [get_ports -filter "direction == output" axi_*]
+set_max_delay 10000.0 -from [get_ports -filter "direction == input" {adc_* hop_* axi_*}]
+set_max_delay 10000.0 -to [get_ports -filter "direction == output" {mdm_* axi_*}]
 
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# Each reset asserts asynchronously into its own sync_reset. Release is bounded
-# to one shift period, like a crossing, and has no hold check.
+# rst_adc_n asserts asynchronously into its sync_reset, and its release is
+# bounded to one shift cycle like a crossing, without a hold check.
 set_input_delay -clock clk_adc 0.0 [get_ports rst_adc_n]
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_adc_n]
 set_false_path -hold -from [get_ports rst_adc_n]
 
+# rst_cfg_n likewise, with its release bounded to one shift cycle
 set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
+# rst_bt_n likewise, with its release bounded to one shift cycle
 set_input_delay -clock clk_bt 0.0 [get_ports rst_bt_n]
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_bt_n]
 set_false_path -hold -from [get_ports rst_bt_n]
