@@ -71,7 +71,6 @@ if {$wns < $floor} {
 # ------------------------------------------------------------------------------
 detailed_route \
   -output_drc  $report_dir/route_drc.rpt \
-  -output_maze $::env(FLOW_BUILD)/route_maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
 write_db $::env(FLOW_BUILD)/route.odb

@@ -1,0 +1,152 @@
+# ==============================================================================
+# flow/backend.mk : clock tree to GDS, ECO, views and own checks
+# ==============================================================================
+# Included by the Makefile after flow/flow.mk, whose FLOW_BUILD, ORFS,
+# FLOW_TIME and FLOW_COMMON it uses.
+
+FINAL_DIR      = $(FLOW_BUILD)/results
+ECO_DIR        = $(FLOW_BUILD)/eco
+VIEWS_DIR      = build/views
+KLAYOUT_DIR    = $(FLOW_BUILD)/klayout
+OWN_CHECK      = openroad -no_init -no_splash -threads 1 -exit
+# Stages that need the platform's libraries run through ORFS for its settings.
+ORFS_RUN       = $(ORFS) run
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Two sessions: the tree, then repair on a fresh timing graph.
+$(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/cts.tcl RUN_LOG_NAME_STEM=cts
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/cts_repair.tcl RUN_LOG_NAME_STEM=cts_repair
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=route
+
+# ------------------------------------------------------------------------------
+# Finishing and GDS
+# ------------------------------------------------------------------------------
+# signoff reads the synthesized netlist beside the final layout.
+$(FINAL_DIR)/final.odb: $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/finish.tcl RUN_LOG_NAME_STEM=finish
+	cp $(FLOW_BUILD)/synth.v $(FINAL_DIR)/synth.v
+
+$(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.odb
+
+# The KLayout technology finds its LEFs relative to the DEF's folder, so it is
+# generated for that folder. Cells stay instances, merged from the kit's GDS.
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def
+	$(FLOW_TIME) $(ORFS) do-klayout_tech do-klayout \
+	    OBJECTS_DIR=$(abspath $(KLAYOUT_DIR)) RESULTS_DIR=$(abspath $(FINAL_DIR))
+	$(FLOW_TIME) $(ORFS) do-gds-merged-btrx -f flow/backend.mk \
+	    OBJECTS_DIR=$(abspath $(KLAYOUT_DIR)) GDS_DEF=$(abspath $<) GDS_OUT=$(abspath $@)
+
+# Runs inside ORFS, where GDSOAS_FILES, SCRIPTS_DIR and UTILS_DIR are set.
+.PHONY: do-gds-merged-btrx
+do-gds-merged-btrx:
+	$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
+	    -rd in_def=$(GDS_DEF) -rd in_files="$(GDSOAS_FILES)" -rd seal_file="" \
+	    -rd out_file=$(GDS_OUT) -rd tech_file=$(OBJECTS_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(UTILS_DIR)/def2stream.py
+
+.PHONY: cts route finish
+cts:    $(FLOW_BUILD)/cts.odb
+route:  $(FLOW_BUILD)/route.odb
+finish: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# ECO_LIST names a file of "setup PIN" or "hold PIN" lines; without it the
+# stage passes the database through.
+ECO_LIST ?=
+$(ECO_DIR)/eco.odb: $(FINAL_DIR)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_LIST)
+	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_LIST=$(ECO_LIST)
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
+	$(FLOW_TIME) $(ORFS) do-klayout_tech do-klayout \
+	    OBJECTS_DIR=$(abspath $(ECO_DIR)/klayout) RESULTS_DIR=$(abspath $(ECO_DIR))
+	$(FLOW_TIME) $(ORFS) do-gds-merged-btrx -f flow/backend.mk \
+	    OBJECTS_DIR=$(abspath $(ECO_DIR)/klayout) GDS_DEF=$(abspath $(ECO_DIR)/eco.def) GDS_OUT=$(abspath $@)
+
+.PHONY: eco
+eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+VIEW_RUN = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR))
+
+$(VIEWS_DIR)/btrx_slow.lib: $(FINAL_DIR)/final.odb flow/views.tcl constraints/func.sdc
+	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_slow VIEW_KIND=model VIEW_CORNER=slow \
+	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
+
+$(VIEWS_DIR)/btrx_fast.lib: $(FINAL_DIR)/final.odb flow/views.tcl constraints/func.sdc
+	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_fast VIEW_KIND=model VIEW_CORNER=fast \
+	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
+
+$(VIEWS_DIR)/btrx_%.sdc: $(FINAL_DIR)/final.odb flow/views.tcl constraints/%.sdc
+	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_KIND=constraints VIEW_CORNER=slow \
+	    VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc
+
+$(VIEWS_DIR)/btrx.gds: $(FINAL_DIR)/final.gds
+	cp $< $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib $(VIEWS_DIR)/btrx_func.sdc $(VIEWS_DIR)/btrx_shift.sdc \
+       $(VIEWS_DIR)/btrx.gds
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+# The clock report reads the final layout with the views' parasitics, one
+# session per corner and mode.
+CLOCK_RUN = CLOCK_ODB=$(abspath $(FINAL_DIR)/final.odb) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
+
+.PHONY: clock-report
+clock-report: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib
+	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_slow_func  CLOCK_CORNER=slow CLOCK_MODE=func  \
+	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_slow.spef CLOCK_SDC=constraints/func.sdc
+	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_fast_func  CLOCK_CORNER=fast CLOCK_MODE=func  \
+	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_fast.spef CLOCK_SDC=constraints/func.sdc
+	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_slow_shift CLOCK_CORNER=slow CLOCK_MODE=shift \
+	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_slow.spef CLOCK_SDC=constraints/shift.sdc
+	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_fast_shift CLOCK_CORNER=fast CLOCK_MODE=shift \
+	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_fast.spef CLOCK_SDC=constraints/shift.sdc
+
+.PHONY: check-slvt check-hold-buffers check-utilization
+check-slvt: $(FINAL_DIR)/final.odb
+	CHECK_ODB=$< $(OWN_CHECK) scripts/check_slvt.tcl
+
+check-hold-buffers: $(FINAL_DIR)/final.odb
+	CHECK_ODB=$< $(OWN_CHECK) scripts/count_hold_buffers.tcl
+
+check-utilization: $(FINAL_DIR)/final.odb
+	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) $(OWN_CHECK) scripts/check_utilization.tcl
+
+.PHONY: own-checks
+own-checks: clock-report check-slvt check-hold-buffers check-utilization
+
+# Each check must fail on the broken inputs in tests/cases, for the planted
+# reason.
+BAD_LOG = $(FLOW_BUILD)/bad_checks.log
+
+.PHONY: own-checks-bad
+own-checks-bad: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/btrx_slow.lib
+	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_final.tcl
+	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/check_slvt.tcl > $(BAD_LOG) 2>&1
+	grep -q '^FAIL SLVT share' $(BAD_LOG)
+	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/count_hold_buffers.tcl > $(BAD_LOG) 2>&1
+	grep -q '^FAIL hold buffers: no macro' $(BAD_LOG)
+	! CHECK_ODB=$< CHECK_CONFIG=tests/cases/bad_utilization.mk $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
+	grep -q '^FAIL utilization' $(BAD_LOG)
+	! $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_bad CLOCK_CORNER=slow CLOCK_MODE=func \
+	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_slow.spef CLOCK_SDC=tests/cases/bad_clocks.sdc > $(BAD_LOG) 2>&1
+	grep -q '^FAIL slow func clk_adc: insertion' $(BAD_LOG)
+	grep -q '^FAIL slow func: clock-pin slew' $(BAD_LOG)
+	@echo "own-checks-bad: every check failed on its broken input"
