@@ -27,8 +27,11 @@ FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(FLOW_CONFIG)
 # ------------------------------------------------------------------------------
 # ORFS keeps yosys's netlist while the RTL is unchanged, but its database is
 # rebuilt every time, since a change of LEF list alone would not remake it.
+# ORFS takes ABC's clock from a file that only the SDC remakes, so a newer
+# config.mk removes it too.
 $(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG)
 	rm -f $(ORFS_RESULTS)/1_synth.odb
+	if [ $(FLOW_CONFIG) -nt $(ORFS_RESULTS)/clock_period.txt ]; then rm -f $(ORFS_RESULTS)/clock_period.txt; fi
 	$(FLOW_TIME) $(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
