@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. runs.rst  table of the implementation runs of btrx
+.. ===========================================================================
+
+=========
+Run Table
+=========
+
+Each run that decided something is listed below with the stage it reached.
+Timing is setup at the slow corner in func mode, with ideal clocks before the
+clock tree, 5% derate and the specification's uncertainty. Figures that rest
+on the macros' typical-only views are estimates. A dash marks a figure that
+the stage does not give.
+
+=====  ======  ===============  ==================  =================  =========  ========  =====  ==================
+Run    Commit  Stage reached    WNS (ps) by clock   TNS (ps)           Hold       Overflow  DRC    Area (um2)
+=====  ======  ===============  ==================  =================  =========  ========  =====  ==================
+r01    8ab91d3 synthesis        -                   -                  -          -         -      16,445 (CF_MACS 5)
+r02    7621c3a detailed place   adc -178.7,         adc -789.6,        -          -         -      16,113 cells and
+                                d2 +184.1,          cfg -77.1                                      macros, 54% of the
+                                d4 +553.7,                                                         L-shaped core
+                                cfg -42.7,
+                                bt +3446.4
+=====  ======  ===============  ==================  =================  =========  ========  =====  ==================
+
+The records are r01_first_synthesis.rst and r02_first_placement.rst.
