@@ -14,6 +14,13 @@ FLOW_HOME ?= /opt/orfs/flow
 
 all: ci
 
+# Sources whose content is unchanged keep their recorded dates, so that a
+# stage is redone only when the content of its inputs changes.
+CONTENT_DATES := $(shell bash scripts/content_dates.sh build/.content_dates >/dev/null 2>&1 || echo failed)
+ifneq ($(CONTENT_DATES),)
+$(error scripts/content_dates.sh failed)
+endif
+
 # -----------------------------------------------------------------------------
 # Reference model and test cases
 # -----------------------------------------------------------------------------
