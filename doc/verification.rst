@@ -261,29 +261,30 @@ R2-4    moderate  hops                                         hops.words, hops.
 7 Results
 =========
 
-The runs were made with the RTL of the checkout at the time of writing,
-with Verilator 5.046 and under the sign-off command. The table gives the
-outcome.
+The runs were made at commit cdf5d67 with Verilator 5.046 under the
+sign-off command (make function-ci). All eight runs pass, with
+``FIGURE d4_cycles_per_output 33.181``. An earlier RTL failed the three
+reset runs on one fault: the AXI slave kept its ready and valid outputs
+working for two clk_cfg edges after rst_cfg_n fell, against the Interface
+Specification, section 4.6. The slave now gates them with the port.
 
-==========================  =======  ===============================================================
-Run                         Result   Failing check
-==========================  =======  ===============================================================
-+test=workload              pass     FIGURE d4_cycles_per_output 33.1811
-+test=hops                  pass
-+test=axi                   pass
-+test=reset_alone           fail     axi.quiet_in_reset, reset.first_access_cfg
-+test=reset_sweep_axi       fail     axi.quiet_in_reset
-+test=reset_sweep_hop       pass
-+test=reset_all +seed=1     pass
-+test=reset_all +seed=2     fail     axi.quiet_in_reset, then a read accepted in rst_cfg_n that is
-                                     never answered
-==========================  =======  ===============================================================
+The sign-off command's mutants check passes on these runs. Three mutants
+survive, and each changes nothing that reaches a port, as given below.
 
-All three failures have one cause. The AXI slave keeps driving its ready and
-valid outputs for two clk_cfg edges after rst_cfg_n falls: it accepts a read
-offered in that window and answers it, or accepts it and never answers once
-its reset takes effect. The Interface Specification, section 4.6, requires
-every ready and valid output to be low while rst_cfg_n is asserted.
+======================================  ================================================================
+Survivor                                Why no run sees it
+======================================  ================================================================
+hb3 u3_valid stuck at 1                 dec4 takes hb3's outputs on its own frame count, so the strobe
+                                        has no other load
+lms d_line reset value, one bit         the reference line is refilled by eight samples before any
+                                        channel's weights are loaded, and the weights are zero until then
+chf frame_set taken in every cycle      the epoch entry of the running tag does not change while that
+                                        tag is in use, so the register holds the same set
+======================================  ================================================================
+
+The sign-off coverage check gives 99.8% of lines and 98.8% of branches. The
+branches not reached are the saturation arms of lms, chf and farrow and a
+FIFO write at a full FIFO.
 
 8 Own tests
 ===========
