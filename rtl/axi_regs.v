@@ -157,9 +157,9 @@ module axi_regs #(
     // The port reset also gates the handshake outputs, so that they are low
     // from its assertion on and not only once rst_cfg has passed its flops.
     // An access the gate hides is abandoned by rst_cfg two cycles later.
-    assign axi_awready = write_take & rst_cfg_n;
-    assign axi_wready  = write_take & rst_cfg_n;
-    assign axi_arready = read_take & rst_cfg_n;
+    assign axi_awready = write_ready & rst_cfg_n;
+    assign axi_wready  = write_ready & rst_cfg_n;
+    assign axi_arready = read_ready & rst_cfg_n;
     assign axi_bvalid  = bvalid & rst_cfg_n;
     assign axi_rvalid  = rvalid & rst_cfg_n;
     assign axi_bresp   = resp;

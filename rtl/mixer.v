@@ -38,6 +38,20 @@ module mixer (
     reg [1:0]  tag;
     reg        landed;
 
+    // The 32-bit step is a carry-select subtraction in 8-bit blocks, so that
+    // it fits one clk_adc cycle: a plain ripple was mapped at about 1,060 ps.
+    wire [8:0]  block0      = {1'b0, angle[7:0]} - {1'b0, increment[7:0]};
+    wire [8:0]  block1_free = {1'b0, angle[15:8]} - {1'b0, increment[15:8]};
+    wire [8:0]  block1_lent = {1'b0, angle[15:8]} - {1'b0, increment[15:8]} - 9'd1;
+    wire [8:0]  block2_free = {1'b0, angle[23:16]} - {1'b0, increment[23:16]};
+    wire [8:0]  block2_lent = {1'b0, angle[23:16]} - {1'b0, increment[23:16]} - 9'd1;
+    wire [7:0]  block3_free = angle[31:24] - increment[31:24];
+    wire [7:0]  block3_lent = angle[31:24] - increment[31:24] - 8'd1;
+    wire [8:0]  block1      = block0[8] ? block1_lent : block1_free;
+    wire [8:0]  block2      = block1[8] ? block2_lent : block2_free;
+    wire [7:0]  block3      = block2[8] ? block3_lent : block3_free;
+    wire [31:0] angle_next  = {block3, block2[7:0], block1[7:0], block0[7:0]};
+
     always @(posedge clk) begin
         if (rst) begin
             increment  <= 32'd0;
@@ -51,7 +65,7 @@ module mixer (
                 angle     <= 32'd0;
                 tag       <= land_tag;
             end else begin
-                angle     <= angle - increment;
+                angle     <= angle_next;
             end
             landed <= landing;
             if (landed) begin
