@@ -49,10 +49,11 @@ axi_rdata       out  32     clk_cfg   read data
 axi_rresp       out  2      clk_cfg   read response
 test_mode       in   1      static    1 in scan shift
 scan_en         in   1      static    scan enable
-scan_in         in   8      clk_adc   scan chain inputs
-scan_out        out  8      clk_adc   scan chain outputs
+scan_in         in   8      see text  scan chain inputs
+scan_out        out  8      see text  scan chain outputs
 ==============  ===  =====  ========  =========================================================
 
+Chains 0 to 5 shift on clk_adc, chain 6 on clk_cfg and chain 7 on clk_bt.
 In functional mode test_mode and scan_en are 0. scan_out is 0 in the RTL and
 carries the chains once the flow has stitched them.
 

@@ -307,7 +307,7 @@ foreach inst [$block getInsts] {
 
   if {[regexp {(^|\.)stage[12](\[[0-9]+\])?\$} [string map {\\ ""} $name]]} {
     set tie [odb::dbInst_create $block $tie_master "scan_tie_$tied"]
-    set low [odb::dbNet_create $block "scan_tie_$tied"]
+    set low [odb::dbNet_create $block "scan_low_$tied"]
     [$tie findITerm L] connect $low
     [$scan findITerm SE] connect $low
     [$scan findITerm SI] connect $low
