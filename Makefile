@@ -75,6 +75,7 @@ xstate:
 # -----------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/backend.mk
 
 early: build/flow/results/place_global.odb
 	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out build/signoff_early
@@ -85,7 +86,7 @@ early: build/flow/results/place_global.odb
 
 ci: model-test units function-ci hop-latency xstate flow-ci early check-floorplan
 
-signoff:
+signoff: build/flow/results/final.odb build/flow/results/final.gds views own-checks units hop-latency xstate
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full
 
 clean:

@@ -21,6 +21,11 @@ r02    7621c3a detailed place   adc -178.7,         adc -789.6,        -        
                                 d4 +553.7,                                                         L-shaped core
                                 cfg -42.7,
                                 bt +3446.4
+r03    8115065 global route     all clocks -139     adc -659           +11.9 ps   0         -      CF_MACS 4 at CTS;
+                (CF_MACS 5),     at CTS (CF_MACS 4);                    at CTS                         route on CF_MACS 5
+                detailed route   -215 at global
+                stopped at 20 GB route
 =====  ======  ===============  ==================  =================  =========  ========  =====  ==================
 
-The records are r01_first_synthesis.rst and r02_first_placement.rst.
+The records are r01_first_synthesis.rst, r02_first_placement.rst and
+r03_clock_tree_trial.rst.
