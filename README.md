@@ -16,10 +16,12 @@ L-shaped outline, with the converter pins on the inside edge of the notch.
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place; clock trees, routing and the
-full sign-off run are open. The figures below come from the runs named in
-runs/runs.rst, and the README's figures are those of the commit that last
-changed runs/runs.rst.
+the flow through detailed placement are in place and run. The clock-tree and
+routing stages exist and were tried (runs/r03_clock_tree_trial.rst), but
+detailed routing has not finished, so there is no routed database, GDS or
+full `signoff run` yet. RTL freeze has not been declared. The figures below
+come from the runs named in the table, at the commit of the run record that
+gives them (runs/runs.rst).
 
 The table gives each target of the statement of work against its measured
 result.
@@ -28,16 +30,22 @@ result.
 |---|---|---|---|---|
 | Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | bench workload | met |
 | Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,774 ps | make hop-latency | met |
-| Bench runs (signoff bench) | all pass | 8 of 8 | make bench | met |
-| Mutants caught, all / control | 85% / 70% | passed (3 survivors) | make function-ci | met |
-| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | make coverage | met |
-| Instances | about 50,000 | 109,761 synthesized at CF_MACS = 4 | runs/r01 | open |
-| Setup and hold, both modes, SS and FF | closed | see runs/runs.rst | placement | open |
-| Skew in each domain and across ratios | 80 ps | not yet measured | CTS | open |
-| Insertion delay clk_adc / clk_d2, clk_d4 | 350 / 420 ps | not yet measured | CTS | open |
-| SLVT share of instances | 35% | see runs/runs.rst | placement | open |
-| Static IR drop per rail | 3% | not yet measured | sign-off | open |
-| DRC, LVS, antenna | clean | not yet run | sign-off | open |
+| Bench runs under signoff | all pass | 8 of 8 | make function-ci | met |
+| Mutants caught, all / control | 85% / 70% | passed, 3 survivors | make function-ci | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | make function-ci | met |
+| Instances | about 50,000 | 109,761 synthesized (CF_MACS = 4) | runs/r01, r02 | open |
+| Utilization of the L-shaped core | 54% at start | 54.5% | runs/r02 | met |
+| Setup, func, SS, placed | within 5% of each period | clk_adc -178.7 ps, clk_cfg -42.7 ps | runs/r02 | open (both causes fixed in RTL since) |
+| Setup and hold, both modes, SS and FF, routed | closed | not routed | runs/r03 | open |
+| Insertion clk_adc / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 322 / 354 / 374 ps at CTS, estimate | runs/r03 | not signed off |
+| Skew in each domain | 80 ps | 19 / 6 / 64 ps on flip-flops; macro pins beyond 80 ps | runs/r03 | open |
+| Skew clk_adc to each divided clock | 80 ps | 40 / 71 ps at CTS | runs/r03 | not signed off |
+| SLVT share of instances | 35% | 12.2% at CTS | runs/r03 | not signed off |
+| Static IR drop per rail | 3% | not run | - | open |
+| DRC, LVS, antenna | clean | not run | - | open |
+
+Figures at the clock tree rest on placement parasitics and on the macros'
+typical-only views, so they are estimates.
 
 ## Open items
 
@@ -47,9 +55,14 @@ result.
   CF_MACS = 4 is the setting nearest the estimate (runs/r01_first_synthesis.rst).
 - The locked planned size `cells = 100000` in signoff/btrx.limits.toml is
   twice the statement's 50,000 instances. It is listed in signoff/pending.
-- Clock trees, routing, GDS, the hand-off views and a full `signoff run` have
-  not been made on this design yet. signoff/pending lists every check that
-  has not passed with its reason.
+- Detailed routing grew past 20 GB of memory in the trial and was stopped;
+  routing, GDS, the hand-off views and a full `signoff run` are still to be
+  made. signoff/pending lists every check that has not passed with its
+  reason.
+- The crossings check needs [[crossing]] entries in signoff/btrx.toml, which
+  are written once a routed netlist exists.
+- `make ci` takes about 35 minutes, most of it in global placement, against
+  an aim of 20 minutes.
 
 ## Layout of the repository
 
