@@ -25,7 +25,12 @@ r03    8115065 global route     all clocks -139     adc -659           +11.9 ps 
                 (CF_MACS 5),     at CTS (CF_MACS 4);                    at CTS                         route on CF_MACS 5
                 detailed route   -215 at global
                 stopped at 20 GB route
+r04    c8ad4da detailed place   adc +18.1,          0                  -          -         -      16,134, 54.6% of the
+                                d2 +320.6,                                                         L-shaped core
+                                d4 +543.1,
+                                cfg +381.0,
+                                bt +3468.2
 =====  ======  ===============  ==================  =================  =========  ========  =====  ==================
 
-The records are r01_first_synthesis.rst, r02_first_placement.rst and
-r03_clock_tree_trial.rst.
+The records are r01_first_synthesis.rst, r02_first_placement.rst,
+r03_clock_tree_trial.rst and r04_placement_closed.rst.

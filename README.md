@@ -10,8 +10,10 @@ one flat ASAP7 block, top `btrx`, with 17 SRAM macros, clocked at 1,062.5 MHz.
 
 ![placed layout](runs/layout.png)
 
-The picture is the placed block at the commit named in runs/runs.rst: the
-L-shaped outline, with the converter pins on the inside edge of the notch.
+The picture is the placed block of run 04 (runs/r04_placement_closed.rst):
+the L-shaped outline with its density map, the converter pins on the inside
+edge of the notch, the hop and modem pins on the west edge and the AXI and
+test pins on the south edge.
 
 ## Status
 
@@ -34,8 +36,8 @@ result.
 | Mutants caught, all / control | 85% / 70% | passed, 3 survivors | make function-ci | met |
 | Line / branch coverage | 90% / 90% | 99.8% / 98.8% | make function-ci | met |
 | Instances | about 50,000 | 109,761 synthesized (CF_MACS = 4) | runs/r01, r02 | open |
-| Utilization of the L-shaped core | 54% at start | 54.5% | runs/r02 | met |
-| Setup, func, SS, placed | within 5% of each period | clk_adc -178.7 ps, clk_cfg -42.7 ps | runs/r02 | open (both causes fixed in RTL since) |
+| Utilization of the L-shaped core | 54% at start | 54.6% | runs/r04 | met |
+| Setup, func, SS, placed | within 5% of each period | all clocks met, clk_adc +18.1 ps | runs/r04 | met |
 | Setup and hold, both modes, SS and FF, routed | closed | not routed | runs/r03 | open |
 | Insertion clk_adc / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 322 / 354 / 374 ps at CTS, estimate | runs/r03 | not signed off |
 | Skew in each domain | 80 ps | 19 / 6 / 64 ps on flip-flops; macro pins beyond 80 ps | runs/r03 | open |
