@@ -31,7 +31,7 @@ result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | bench workload | met |
-| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,774 ps | make hop-latency | met |
+| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make hop-latency | met |
 | Bench runs under signoff | all pass | 8 of 8 | make function-ci | met |
 | Mutants caught, all / control | 85% / 70% | passed, 3 survivors | make function-ci | met |
 | Line / branch coverage | 90% / 90% | 99.8% / 98.8% | make function-ci | met |
