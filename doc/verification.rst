@@ -268,6 +268,15 @@ reset runs on one fault: the AXI slave kept its ready and valid outputs
 working for two clk_cfg edges after rst_cfg_n fell, against the Interface
 Specification, section 4.6. The slave now gates them with the port.
 
+The sign-off gatesim check, run on the detailed-placement netlist, failed
+the hops run from its three random starts and passed it from all ones. The
+RTL failed in the same way from a random start. The bench compared a tuning
+word that nobody had written: channel 5 is the hops case's dropped strobe, so
+the bench took it for a case channel and did not write its own words, while
+the case writes none for it. The bench now writes its own words for every
+channel whose words the case does not write, and fails if it expects a word
+that was never written. The hops run then passed from random starts too.
+
 The sign-off command's mutants check passes on these runs. Three mutants
 survive, and each changes nothing that reaches a port, as given below.
 

@@ -1702,13 +1702,15 @@ module btrx_tb;
     foreach (sentinel[i])
       if (!in_list(sentinel[i], case_ch) && !in_list(sentinel[i], own_ch))
         sentinels_used.push_back(sentinel[i]);
+    // A case channel keeps the words that its configuration wrote. One that it
+    // only strobes (a dropped strobe) has none, and gets the bench's own.
     foreach (own_ch[i])
-      if (!in_list(own_ch[i], case_ch))
+      if (!case_tbl.exists(tkey(0, own_ch[i])))
         tbl_write(check, 0, own_ch[i], tuning_word(own_ch[i], STEP_NOMINAL));
     for (int m = 1; m <= 4; m++) begin
       foreach (own_ch[i]) begin
         ch = own_ch[i];
-        if (!in_list(ch, case_ch)) begin
+        if (!case_tbl.exists(tkey(m, ch))) begin
           tbl_write(check, m, ch, pattern(m, ch, 0) & 64'h0FFF_0FFF_0FFF_0FFF);
           tbl_volatile[tkey(m, ch)] = 1'b0;
         end
@@ -1948,6 +1950,8 @@ module btrx_tb;
     // table access while one or two retunes read the tuning macro
     for (int o = -4; o < 12; o++) begin
       j = j_phase(bt_next(now()) + 70, (o + 8) % 8, 8);
+      expect_true("hops.table_during_retune", tbl_shadow.exists(tkey(0, own_ch[(o + 8) % 6])),
+                  $sformatf("tuning word of channel %0d was never written", own_ch[(o + 8) % 6]));
       tbl_select("hops.table_during_retune", 0, own_ch[(o + 8) % 6]);
       strobe(j, own_ch[(o + 9) % 6], s1);
       if (o % 2 != 0)
