@@ -10,7 +10,7 @@ JOBS    ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci model-test cases units bench function-ci mutants coverage early check-floorplan \
-        hop-latency xstate signoff clean
+        hop-latency xstate hop-latency-bad xstate-bad checks checks-bad signoff clean
 
 all: ci
 
@@ -70,12 +70,25 @@ xstate:
 	vvp -n build/xstate/xstate.vvp | tee build/xstate.log
 	grep -q '^PASS xstate' build/xstate.log
 
+# Each own test must fail on its broken input: a limit below the design's
+# figure, and one converter bit driven unknown.
+hop-latency-bad: hop-latency
+	build/hop_latency/Vhop_latency_tb +limit_ps=23000 > build/hop_latency_bad.log 2>&1 || true
+	grep -q '^FAIL hop_latency: [0-9]* strobes over the limit' build/hop_latency_bad.log
+	! grep -q '^PASS' build/hop_latency_bad.log
+
+xstate-bad: xstate
+	vvp -n build/xstate/xstate.vvp +x_input > build/xstate_bad.log 2>&1 || true
+	grep -q '^FAIL xstate: .* is X or Z' build/xstate_bad.log
+	! grep -q '^PASS' build/xstate_bad.log
+
 # -----------------------------------------------------------------------------
 # Implementation flow
 # -----------------------------------------------------------------------------
 
 include flow/flow.mk
 include flow/backend.mk
+include tb/scan/scan.mk
 
 early: build/flow/results/place_global.odb
 	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out build/signoff_early
@@ -86,7 +99,11 @@ early: build/flow/results/place_global.odb
 
 ci: model-test units function-ci hop-latency xstate flow-ci early check-floorplan
 
-signoff: build/flow/results/final.odb build/flow/results/final.gds views own-checks units hop-latency xstate
+# The project's own checks, and each of them on its broken input
+checks: own-checks scan-shift hop-latency xstate check-floorplan-placed
+checks-bad: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad
+
+signoff: build/flow/results/final.odb build/flow/results/final.gds views units checks checks-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full
 
 clean:

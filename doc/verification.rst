@@ -327,13 +327,28 @@ AXI ready, valid and response outputs or scan_out from the release of the
 resets on, and on unknown data marked valid. It passed on the RTL of section
 7, with the 40 words exact.
 
-8.3 Seen to fail
+8.3 Scan shift
+--------------
+
+The scan shift simulation (tb/scan, ``make scan-shift``) traces the eight
+chains of a gate-level netlist from scan_out back to scan_in and shifts a
+pseudo-random sequence through each of them in Verilator, with test_mode and
+scan_en high. Each output must equal its input delayed by the traced flop
+count, inverted when that count is odd. On the netlist of the detailed
+placement of run 04 it passed every chain: six clk_adc chains of 858 flops,
+the clk_cfg chain of 96 and the clk_bt chain of 61. ``make scan-shift-bad``
+breaks chain 2 in the netlist (SI tied low) and chain 5 in function (SE tied
+low), and requires that exactly those two chains fail.
+
+8.4 Seen to fail
 ----------------
 
 Each check was seen to fail once. The bench failed on a copy of the workload
 case with one bit of word 150 inverted, and on a case folder without
 meta.hex. The hop latency test failed with ``+limit_ps=23000``, and the
-four-state test with ``+x_input``, which drives one converter bit unknown.
+four-state test with ``+x_input``, which drives one converter bit unknown. The
+targets hop-latency-bad and xstate-bad repeat these two runs and require the
+failure.
 
 9 Readings of the specification
 ===============================
