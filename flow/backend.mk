@@ -94,11 +94,16 @@ $(VIEWS_DIR)/btrx_%.sdc: $(FINAL_DIR)/final.odb flow/views.tcl constraints/%.sdc
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_KIND=constraints VIEW_CORNER=slow \
 	    VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc
 
+# The slow session also writes the abstract and the netlist.
+$(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef: $(VIEWS_DIR)/btrx_slow.lib
+$(VIEWS_DIR)/btrx_fast.spef: $(VIEWS_DIR)/btrx_fast.lib
+
 $(VIEWS_DIR)/btrx.gds: $(FINAL_DIR)/final.gds
 	cp $< $@
 
 .PHONY: views
 views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib $(VIEWS_DIR)/btrx_func.sdc $(VIEWS_DIR)/btrx_shift.sdc \
+       $(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_fast.spef \
        $(VIEWS_DIR)/btrx.gds
 
 # ------------------------------------------------------------------------------
@@ -110,14 +115,15 @@ CLOCK_RUN = CLOCK_ODB=$(abspath $(FINAL_DIR)/final.odb) $(ORFS_RUN) RUN_SCRIPT=s
 
 .PHONY: clock-report
 clock-report: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib
-	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_slow_func  CLOCK_CORNER=slow CLOCK_MODE=func  \
-	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_slow.spef CLOCK_SDC=constraints/func.sdc
-	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_fast_func  CLOCK_CORNER=fast CLOCK_MODE=func  \
-	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_fast.spef CLOCK_SDC=constraints/func.sdc
-	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_slow_shift CLOCK_CORNER=slow CLOCK_MODE=shift \
-	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_slow.spef CLOCK_SDC=constraints/shift.sdc
-	$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_fast_shift CLOCK_CORNER=fast CLOCK_MODE=shift \
-	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_fast.spef CLOCK_SDC=constraints/shift.sdc
+	failed=0; \
+	for run in slow:func fast:func slow:shift fast:shift; do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$${corner}_$${mode} CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	      CLOCK_SPEF=$(VIEWS_DIR)/btrx_$$corner.spef CLOCK_SDC=constraints/$$mode.sdc || failed=1; \
+	  grep -E '^(PASS|FAIL|INFO)|^(slow|fast) ' $(FLOW_LOGS)/clock_$${corner}_$${mode}.log \
+	      > $(VIEWS_DIR)/btrx_clocks_$${corner}_$${mode}.rpt || failed=1; \
+	done; \
+	exit $$failed
 
 .PHONY: check-slvt check-hold-buffers check-utilization
 check-slvt: $(FINAL_DIR)/final.odb
