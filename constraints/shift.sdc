@@ -67,24 +67,44 @@ set_input_delay  {*}$modem     0.0 [get_ports {hop_strobe hop_channel[*]}]
 set_output_delay {*}$modem     0.0 [get_ports {mdm_valid mdm_i[*] mdm_q[*]}]
 set_input_delay  {*}$fabric    0.0 [get_ports -filter "direction == input" axi_*]
 set_output_delay {*}$fabric    0.0 [get_ports -filter "direction == output" axi_*]
+# Functional inputs bounded to one shift cycle
 set_max_delay 10000.0 -from [get_ports -filter "direction == input" {adc_* hop_* axi_*}]
+# Functional outputs bounded to one shift cycle
 set_max_delay 10000.0 -to [get_ports -filter "direction == output" {mdm_* axi_*}]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+# The three shift clocks come from the tester unrelated, and no chain crosses
+# between them. What does cross are the functional crossings of func.sdc,
+# each behind sync_2ff, whose captured values are not observed in shift. They
+# are bounded to one shift cycle, without a hold check, as in func.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks clk_bt]  -to [get_clocks clk_adc]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_bt]
+set_false_path -hold -from [get_clocks clk_bt]  -to [get_clocks clk_adc]
+set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_bt]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_adc]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_adc]
+set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_cfg]
 
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# rst_adc_n asserts asynchronously into its sync_reset, and its release is
+# Each reset port asserts asynchronously into its sync_reset. Its release is
 # bounded to one shift cycle like a crossing, without a hold check.
 set_input_delay -clock clk_adc 0.0 [get_ports rst_adc_n]
+set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
+set_input_delay -clock clk_bt  0.0 [get_ports rst_bt_n]
+
+# rst_adc_n release within one shift cycle, no hold check
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_adc_n]
 set_false_path -hold -from [get_ports rst_adc_n]
 
-# rst_cfg_n likewise, with its release bounded to one shift cycle
-set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
+# rst_cfg_n release within one shift cycle, no hold check
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
-# rst_bt_n likewise, with its release bounded to one shift cycle
-set_input_delay -clock clk_bt 0.0 [get_ports rst_bt_n]
+# rst_bt_n release within one shift cycle, no hold check
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_bt_n]
 set_false_path -hold -from [get_ports rst_bt_n]
