@@ -62,9 +62,8 @@ finish: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
-# ECO_LIST names a file of "setup PIN" or "hold PIN" lines; without it the
-# stage passes the database through.
-ECO_LIST ?=
+# ECO_LIST names a file of "setup PIN" or "hold PIN" lines.
+ECO_LIST ?= flow/eco.list
 $(ECO_DIR)/eco.odb: $(FINAL_DIR)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_LIST)
 	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_LIST=$(ECO_LIST)
 
@@ -77,20 +76,27 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
 .PHONY: eco
 eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds
 
+$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
+
+# The ECO's layout is the one signed off and handed over.
+SIGNED_ODB     = $(ECO_DIR)/eco.odb
+SIGNED_GDS     = $(ECO_DIR)/eco.gds
+SIGNED_NETLIST = $(ECO_DIR)/eco.v
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-VIEW_RUN = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR))
+VIEW_RUN = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_ODB=$(abspath $(SIGNED_ODB))
 
-$(VIEWS_DIR)/btrx_slow.lib: $(FINAL_DIR)/final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/btrx_slow.lib: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_slow VIEW_KIND=model VIEW_CORNER=slow \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
 
-$(VIEWS_DIR)/btrx_fast.lib: $(FINAL_DIR)/final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/btrx_fast.lib: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_fast VIEW_KIND=model VIEW_CORNER=fast \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
 
-$(VIEWS_DIR)/btrx_%.sdc: $(FINAL_DIR)/final.odb flow/views.tcl constraints/%.sdc
+$(VIEWS_DIR)/btrx_%.sdc: $(SIGNED_ODB) flow/views.tcl constraints/%.sdc
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_KIND=constraints VIEW_CORNER=slow \
 	    VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc
 
@@ -98,7 +104,7 @@ $(VIEWS_DIR)/btrx_%.sdc: $(FINAL_DIR)/final.odb flow/views.tcl constraints/%.sdc
 $(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef: $(VIEWS_DIR)/btrx_slow.lib
 $(VIEWS_DIR)/btrx_fast.spef: $(VIEWS_DIR)/btrx_fast.lib
 
-$(VIEWS_DIR)/btrx.gds: $(FINAL_DIR)/final.gds
+$(VIEWS_DIR)/btrx.gds: $(SIGNED_GDS)
 	cp $< $@
 
 .PHONY: views
@@ -111,10 +117,10 @@ views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib $(VIEWS_DIR)/btrx_f
 # ------------------------------------------------------------------------------
 # The clock report reads the final layout with the views' parasitics, one
 # session per corner and mode.
-CLOCK_RUN = CLOCK_ODB=$(abspath $(FINAL_DIR)/final.odb) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
+CLOCK_RUN = CLOCK_ODB=$(abspath $(SIGNED_ODB)) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
 
 .PHONY: clock-report
-clock-report: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib
+clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib
 	failed=0; \
 	for run in slow:func fast:func slow:shift fast:shift; do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
@@ -126,13 +132,13 @@ clock-report: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btr
 	exit $$failed
 
 .PHONY: check-slvt check-hold-buffers check-utilization
-check-slvt: $(FINAL_DIR)/final.odb
+check-slvt: $(SIGNED_ODB)
 	CHECK_ODB=$< $(OWN_CHECK) scripts/check_slvt.tcl
 
-check-hold-buffers: $(FINAL_DIR)/final.odb
+check-hold-buffers: $(SIGNED_ODB)
 	CHECK_ODB=$< $(OWN_CHECK) scripts/count_hold_buffers.tcl
 
-check-utilization: $(FINAL_DIR)/final.odb
+check-utilization: $(SIGNED_ODB)
 	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) $(OWN_CHECK) scripts/check_utilization.tcl
 
 .PHONY: own-checks
@@ -143,7 +149,7 @@ own-checks: clock-report check-slvt check-hold-buffers check-utilization
 BAD_LOG = $(FLOW_BUILD)/bad_checks.log
 
 .PHONY: own-checks-bad
-own-checks-bad: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/btrx_slow.lib
+own-checks-bad: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib
 	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_final.tcl
 	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/check_slvt.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL SLVT share' $(BAD_LOG)

@@ -1,9 +1,9 @@
 # ==============================================================================
-# eco.tcl : timing ECO on the finished layout
+# eco.tcl : electrical and timing ECO on the finished layout
 # ==============================================================================
 # ECO_LIST may name a file of violations, one "setup PIN" or "hold PIN" a
-# line (endpoint pins as the timer names them). Without it, or with nothing
-# listed or failing, the database passes through unchanged.
+# line (endpoint pins as the timer names them). Tie cells and the electrical
+# limits are repaired in every run.
 set ::clock_tree_built 1
 source flow/open.tcl
 open_stage $::env(FLOW_BUILD)/results/final.odb
@@ -57,14 +57,25 @@ foreach inst [$block getInsts] {
 # Edits
 # ------------------------------------------------------------------------------
 # A listed hold end gets a delay cell in front of it, since repair_timing can
-# leave a few hold ends in every round. Setup ends go to repair_timing.
+# leave a few hold ends in every round. The list is read from the sign-off
+# reports of every mode, which this session's flow SDC does not hold, so the
+# cell goes in whatever slack the end has here. Setup ends go to repair_timing.
 global_route -start_incremental
+
+# The floorplan stage keeps synthesis's single tie cell per constant, whose
+# net reaches hundreds of pins across the die and breaks the slew limit. Each
+# load gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+repair_design
+
 set index 0
 set setup_listed 0
 foreach entry $listed {
   lassign $entry kind pin
   if {$kind eq "hold"} {
-    if {[get_property $pin slack_min] >= 0.0} continue
     insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     incr index
@@ -74,10 +85,12 @@ foreach entry $listed {
 }
 if {$setup_listed} { repair_timing -setup -skip_pin_swap }
 
+# Resized cells may move in legalization, unchanged ones stay locked.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   if {![dict exists $before [$inst getName]]} continue
-  if {[lindex [dict get $before [$inst getName]] 2] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  lassign [dict get $before [$inst getName]] location master status
+  if {$status eq "PLACED" && $master eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 foreach inst [$block getInsts] {

@@ -12,7 +12,7 @@ set views  $::env(VIEW_DIR)
 file mkdir $views
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
-read_db $::env(FLOW_BUILD)/results/final.odb
+read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 
 # The timing model is read from the SDC without set_driving_cell, which

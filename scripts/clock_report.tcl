@@ -60,7 +60,7 @@ set block [ord::get_db_block]
 # placed a stage early on purpose.
 proc late_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} { return "" }
+  if {$arrival eq "" || [string is double -strict $arrival] == 0 || abs($arrival) > 1e9} { return "" }
   return $arrival
 }
 
@@ -93,8 +93,12 @@ foreach pin [all_registers -clock_pins] {
     dict lappend sinks [lindex $clocks 0] [list $arrival [get_full_name $pin]]
   }
 }
-if {$unclocked} {
+# In shift mode test_mode holds SE of the divider gates at 1, and OpenSTA then
+# passes no edge through them, so their registers have no arrival there.
+if {$unclocked && $judged} {
   fail "$corner $mode: $unclocked register clock pins have no single propagated clock"
+} elseif {$unclocked} {
+  note "$corner $mode: $unclocked register clock pins have no single propagated clock and are left out"
 }
 
 # ------------------------------------------------------------------------------
