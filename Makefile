@@ -104,7 +104,7 @@ ci: model-test units function-ci hop-latency xstate flow-ci early check-floorpla
 checks: own-checks scan-shift hop-latency xstate check-floorplan-placed
 checks-bad: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad
 
-signoff: build/flow/eco/eco.odb build/flow/eco/eco.gds views units checks checks-bad
+signoff: $(SIGNED_ODB) $(SIGNED_GDS) views units checks checks-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full
 
 clean:

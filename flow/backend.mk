@@ -78,10 +78,11 @@ eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds
 
 $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
 
-# The ECO's layout is the one signed off and handed over.
-SIGNED_ODB     = $(ECO_DIR)/eco.odb
-SIGNED_GDS     = $(ECO_DIR)/eco.gds
-SIGNED_NETLIST = $(ECO_DIR)/eco.v
+# The finished layout is the one signed off and handed over, since the ECO's
+# detailed route broke connectivity in run 05 (runs/r05_first_full_pass.rst).
+SIGNED_ODB     = $(FINAL_DIR)/final.odb
+SIGNED_GDS     = $(FINAL_DIR)/final.gds
+SIGNED_NETLIST = $(FINAL_DIR)/final.v
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/synth.v"
-odb   = "build/flow/eco/eco.odb"
-gds   = "build/flow/eco/eco.gds"
+odb   = "build/flow/results/final.odb"
+gds   = "build/flow/results/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

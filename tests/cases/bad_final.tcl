@@ -1,7 +1,7 @@
 # ==============================================================================
 # bad_final.tcl : finished layout broken for the own checks
 # ==============================================================================
-read_db build/flow/eco/eco.odb
+read_db build/flow/results/final.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
