@@ -85,12 +85,16 @@ foreach entry $listed {
 }
 if {$setup_listed} { repair_timing -setup -skip_pin_swap }
 
-# Resized cells may move in legalization, unchanged ones stay locked.
+# Resized cells may move in legalization. Unchanged ones stay locked, and so
+# do the taps and macros, which were locked from the start.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   if {![dict exists $before [$inst getName]]} continue
   lassign [dict get $before [$inst getName]] location master status
-  if {$status eq "PLACED" && $master eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
+  if {$status eq "LOCKED" || ($status eq "PLACED" && $master eq [[$inst getMaster] getName])} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    $inst setPlacementStatus PLACED
+  }
 }
 detailed_placement
 foreach inst [$block getInsts] {
