@@ -276,6 +276,9 @@ the bench took it for a case channel and did not write its own words, while
 the case writes none for it. The bench now writes its own words for every
 channel whose words the case does not write, and fails if it expects a word
 that was never written. The hops run then passed from random starts too.
+In the full sign-off of run 05, gatesim passed all eight runs on the
+synthesized and the routed netlist, from three random starts and from all
+ones.
 
 The sign-off command's mutants check passes on these runs. Three mutants
 survive, and each changes nothing that reaches a port, as given below.

@@ -117,6 +117,7 @@ views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib $(VIEWS_DIR)/btrx_f
 $(FLOW_BUILD)/reports/final.png: $(SIGNED_ODB) flow/picture.tcl
 	$(ORFS_RUN) RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@)
+	convert $@ -resize 640x -colors 64 $(FLOW_BUILD)/reports/layout.png
 
 .PHONY: picture
 picture: $(FLOW_BUILD)/reports/final.png

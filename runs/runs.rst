@@ -30,7 +30,14 @@ r04    c8ad4da detailed place   adc +18.1,          0                  -        
                                 d4 +543.1,
                                 cfg +381.0,
                                 bt +3468.2
+r05    892e290 GDS and full    adc +19.2,          0 (func);          +11.2 ps   0         pass   16,533 with macros,
+                sign-off        d2 +232.0,          shift hold         (func);                       55.9% of the
+                                d4 +263.3,          -4.5 ps at FF      -4.5 ps                       L-shaped core
+                                cfg +386.7,                            (shift FF)
+                                bt +3469.5
 =====  ======  ===============  ==================  =================  =========  ========  =====  ==================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
-r03_clock_tree_trial.rst and r04_placement_closed.rst.
+r03_clock_tree_trial.rst, r04_placement_closed.rst and
+r05_first_full_pass.rst. The WNS of run 05 is from the extracted layout at
+the slow corner (flow/finish.tcl).
