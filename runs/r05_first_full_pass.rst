@@ -121,10 +121,15 @@ and stopped on nets that it had not ripped up:
    Error: net889 5 pin not visited #guides = 125
    [ERROR DRT-0206] checkConnectivity error.
 
-The taps are now kept locked (commit d683cb5), but whether the moved taps
-caused the break has not been tested. Sign-off therefore reads the finished
-layout, and the second full run on it, with the crossings of section 4 in
-shift.sdc, failed only on these items:
+A second attempt with the taps kept locked (commit d683cb5) legalized only
+the 499 new cells, but its first routing iteration grew to 2,289,413
+violations at 90% after 10 minutes at 38.7 GB and was stopped. The router
+took guides for all of the 110,049 nets from the incremental global route,
+not only for the 524 whose wires were removed, so it routed the whole block
+again. Splitting the ties at the floorplan and giving the flow's SDC the
+shift mode's input timing removes the need for this ECO in the next run.
+Sign-off therefore reads the finished layout, and the second full run on it,
+with the crossings of section 4 in shift.sdc, failed only on these items:
 
 .. code-block:: text
 
