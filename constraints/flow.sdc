@@ -18,3 +18,7 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk_adc 0.0 [get_ports {test_mode scan_en}]
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# Hold repair takes the converter inputs at zero external delay, as
+# shift.sdc times them, since the flow times func alone.
+set_input_delay -min {*}$converter 0.0 [get_ports {adc_i[*] adc_q[*] adc_valid}]

@@ -320,6 +320,17 @@ foreach inst [$block getInsts] {
 puts "Scan flops: $swapped swapped, $tied synchronizer stages tied off"
 
 # ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Synthesis leaves one tie cell per constant, whose net would reach hundreds
+# of pins across the die and break the slew limit (run 05). Each load gets a
+# tie cell of its own, which global placement puts beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 report_design_area
