@@ -176,7 +176,22 @@ Placed area                16,533 um2, 55.9% of the core (limit 66%)
 Filler cells               138,417, 12,169.5 um2
 =========================  ==========================================================
 
-7 Not run or not met
+7 Third sign-off run and RTL freeze
+===================================
+
+With signoff/pending holding the two open items, a third full run on the
+same layout at commit bfba3a8 gave the verdict below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN btrx (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No report of this run called for an RTL change, so RTL freeze is declared at
+commit e58d6f4, the RTL of runs 04 and 05. The flow fixes that followed
+(ties split at the floorplan, zero minimum delay on the converter inputs in
+the flow's SDC, commit 6cc8a46) were run through global placement only.
+
+8 Not run or not met
 ====================
 
 The ECO's layout has no GDS and no sign-off. The own clock report failed on

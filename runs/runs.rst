@@ -39,5 +39,6 @@ r05    892e290 GDS and full    adc +19.2,          0 (func);          +11.2 ps  
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst and
-r05_first_full_pass.rst. The WNS of run 05 is from the extracted layout at
+r05_first_full_pass.rst. RTL freeze is declared at commit e58d6f4, the RTL of
+runs 04 and 05. The WNS of run 05 is from the extracted layout at
 the slow corner (flow/finish.tcl).
