@@ -19,7 +19,7 @@ ORFS_RUN       = $(ORFS) run
 $(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
 	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/cts.tcl RUN_LOG_NAME_STEM=cts
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl flow/macro_taps.tcl $(FLOW_COMMON)
 	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/cts_repair.tcl RUN_LOG_NAME_STEM=cts_repair
 
 # ------------------------------------------------------------------------------
@@ -97,6 +97,10 @@ $(VIEWS_DIR)/btrx_fast.lib: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_fast VIEW_KIND=model VIEW_CORNER=fast \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
 
+$(VIEWS_DIR)/btrx_typ.lib: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
+	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_typ VIEW_KIND=model VIEW_CORNER=typ \
+	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
+
 $(VIEWS_DIR)/btrx_%.sdc: $(SIGNED_ODB) flow/views.tcl constraints/%.sdc
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_KIND=constraints VIEW_CORNER=slow \
 	    VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc
@@ -104,13 +108,14 @@ $(VIEWS_DIR)/btrx_%.sdc: $(SIGNED_ODB) flow/views.tcl constraints/%.sdc
 # The slow session also writes the abstract and the netlist.
 $(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef: $(VIEWS_DIR)/btrx_slow.lib
 $(VIEWS_DIR)/btrx_fast.spef: $(VIEWS_DIR)/btrx_fast.lib
+$(VIEWS_DIR)/btrx_typ.spef: $(VIEWS_DIR)/btrx_typ.lib
 
 $(VIEWS_DIR)/btrx.gds: $(SIGNED_GDS)
 	cp $< $@
 
 .PHONY: views
-views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib $(VIEWS_DIR)/btrx_func.sdc $(VIEWS_DIR)/btrx_shift.sdc \
-       $(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_fast.spef \
+views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fast.lib $(VIEWS_DIR)/btrx_func.sdc $(VIEWS_DIR)/btrx_shift.sdc \
+       $(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_typ.spef $(VIEWS_DIR)/btrx_fast.spef \
        $(VIEWS_DIR)/btrx.gds
 
 # Picture of the signed-off layout, as committed in runs/

@@ -43,6 +43,10 @@ export CORNERS                 =  slow fast
 export SLOW_LIB_FILES          =  $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_DRIVER_SLOW)
 export FAST_LIB_FILES          =  $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_DRIVER_FAST)
 
+# The typical corner serves only the hand-off timing view (views.tcl).
+PORT_DRIVER_TYP                =  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+export TYP_LIB_FILES           =  $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_DRIVER_TYP)
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------

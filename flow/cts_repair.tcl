@@ -139,6 +139,12 @@ foreach clock {clk_adc clk_d2} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Macro clock taps by arrival
+# ------------------------------------------------------------------------------
+source flow/macro_taps.tcl
+balance_macro_taps
+
 report_clock_skew -setup > $report_dir/cts_skew_pre_repair.rpt
 puts [exec cat $report_dir/cts_skew_pre_repair.rpt]
 report_tns
@@ -153,7 +159,7 @@ report_worst_slack -min
 # of the area of a buffer chain of the same delay.
 set hold_margin 15.0
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_connect

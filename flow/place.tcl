@@ -11,9 +11,11 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Hold is left for after the clock tree.
+# Hold is left for after the clock tree. Slew is repaired to 80% of the
+# limit, since a 89-load buffer that met it on placement parasitics read
+# 0.365 ns against 0.32 ns on the extracted layout of run 05.
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 global_connect
 

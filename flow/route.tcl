@@ -43,7 +43,7 @@ report_worst_slack -min
 set hold_margin 15.0
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
