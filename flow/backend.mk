@@ -135,13 +135,13 @@ picture: $(FLOW_BUILD)/reports/final.png
 CLOCK_RUN = CLOCK_ODB=$(abspath $(SIGNED_ODB)) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
 
 .PHONY: clock-report
-clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib
+clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fast.lib
 	failed=0; \
-	for run in slow:func fast:func slow:shift fast:shift; do \
+	for run in slow:func typ:func fast:func slow:shift typ:shift fast:shift; do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
 	  $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$${corner}_$${mode} CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 	      CLOCK_SPEF=$(VIEWS_DIR)/btrx_$$corner.spef CLOCK_SDC=constraints/$$mode.sdc || failed=1; \
-	  grep -E '^(PASS|FAIL|INFO)|^(slow|fast) ' $(FLOW_LOGS)/clock_$${corner}_$${mode}.log \
+	  grep -E '^(PASS|FAIL|INFO)|^(slow|typ|fast) ' $(FLOW_LOGS)/clock_$${corner}_$${mode}.log \
 	      > $(VIEWS_DIR)/btrx_clocks_$${corner}_$${mode}.rpt || failed=1; \
 	done; \
 	exit $$failed

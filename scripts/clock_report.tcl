@@ -2,7 +2,7 @@
 # clock_report.tcl : insertion delay and skew of the routed trees
 # ==============================================================================
 # One session per corner and mode, so that no generated clock mixes corners.
-# Environment: CLOCK_ODB, CLOCK_SPEF, CLOCK_CORNER (slow or fast), CLOCK_MODE
+# Environment: CLOCK_ODB, CLOCK_SPEF, CLOCK_CORNER (slow, typ or fast), CLOCK_MODE
 # (func or shift), CLOCK_SDC (the mode's SDC files) and the corner's
 # <CORNER>_LIB_FILES from the flow settings.
 
@@ -104,7 +104,7 @@ if {$unclocked && $judged} {
 # ------------------------------------------------------------------------------
 # Insertion and skew per domain
 # ------------------------------------------------------------------------------
-# Late arrivals at the slow or fast corner, 5% derate included, from the
+# Late arrivals at the slow, typical or fast corner, 5% derate included, from the
 # clock port's edge. Skew is the spread of those arrivals over the domain.
 proc spread {entries} {
   set sorted [lsort -real -index 0 $entries]
