@@ -27,12 +27,18 @@ set scan_out [$block findBTerm {scan_out[0]}]
 set last_net [$scan_out getNet]
 foreach inst [$block getInsts] {
   if {[regexp {(^|\.)stage1(\[[0-9]+\])?\$} [plain_name $inst]]} {
+    # A scan flop whose output is in use: the reset synchronizers' first
+    # stages have no SI, and the order of instances changes from run to run.
+    if {[$inst findITerm SI] eq "NULL"} continue
+    set qn [$inst findITerm QN]
+    if {$qn eq "NULL" || [$qn getNet] eq "NULL"} continue
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $last_net
     $scan_out disconnect
-    $scan_out connect [[$inst findITerm QN] getNet]
+    $scan_out connect [$qn getNet]
     break
   }
 }
 
+if {[$scan_out getNet] eq $last_net} { error "no synchronizer first stage found to end chain 0" }
 write_db build/flow/bad_floorplan.odb
