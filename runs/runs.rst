@@ -35,10 +35,16 @@ r05    892e290 GDS and full    adc +19.2,          0 (func);          +11.2 ps  
                                 d4 +263.3,          -4.5 ps at FF      -4.5 ps                       L-shaped core
                                 cfg +386.7,                            (shift FF)
                                 bt +3469.5
+r06    de1c5a0 GDS and full    adc +24.2,          0                  +33.0 ps   0         pass   16,625 with macros,
+                sign-off,       d2 +229.1,                             (SS);                         56.2% of the
+                SIGNOFF PASS    d4 +286.5,                             +5.5 ps                       L-shaped core
+                                cfg +390.0,                            (FF,
+                                bt +3501.5                             estimate)
 =====  ======  ===============  ==================  =================  =========  ========  =====  ==================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
-r03_clock_tree_trial.rst, r04_placement_closed.rst and
-r05_first_full_pass.rst. RTL freeze is declared at commit e58d6f4, the RTL of
-runs 04 and 05. The WNS of run 05 is from the extracted layout at
-the slow corner (flow/finish.tcl).
+r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst
+and r06_closing_run.rst. RTL freeze is declared at commit e58d6f4, the RTL of
+runs 04 and 05. The WNS of runs 05 and 06 is from the extracted
+layout at the slow corner (flow/finish.tcl); the hold of run 06 is
+sign-off's.

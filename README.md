@@ -10,27 +10,30 @@ one flat ASAP7 block, top `btrx`, with 17 SRAM macros, clocked at 1,062.5 MHz.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run 05 (runs/r05_first_full_pass.rst),
+The picture is the routed block of run 06 (runs/r06_closing_run.rst),
 made by `make picture`: the L-shaped outline with the signal routing, the
 17 macros along the west edge and the middle of the die, the hop and modem
 pins on the west edge and the AXI and test pins on the south edge.
 
 ## Status
 
-The block is **not signed off**. Run 05 took the design from the placement
-of run 04 through the clock tree, routing, filler cells and GDS, and ran the
-whole `signoff` command in both modes on that layout. The last run gave
-SIGNOFF OPEN: every check passed except two, electrical (slew) and slack
-(hold in shift mode on the converter inputs), which stand in
-signoff/pending with their figures. The own clock report fails on two macro
-clock pins. The figures below come from run 05, whose layout was made by the stages at
-commit 253ed61 and signed off at commit bfba3a8, unless the table says
-otherwise.
+**SIGNOFF PASS.** Run 06 took the frozen RTL from synthesis through
+placement, the clock tree, routing, filler cells and GDS, and the whole
+`signoff` command in both modes passed on that layout:
 
-**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 and 05.
-None of the sign-off runs of run 05 called for an RTL change, and from here
-on an RTL change needs a reason from a report, a review or a failing test.
-Coverage is part of CI (`make function-ci`).
+    SIGNOFF PASS btrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout was made by the flow stages of commit de1c5a0 and signed off at
+commit 609c66d; the figures below come from that run unless the table says
+otherwise. Run 06 fixed the three failures of run 05 (runs/r05_first_full_pass.rst):
+slew on a shared tie net, hold in shift mode on the converter inputs, and two
+late macro clocks. One item stays open: the locked planned size (see Open
+items).
+
+**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 06.
+None of the sign-off runs called for an RTL change, and from here on an RTL
+change needs a reason from a report, a review or a failing test. Coverage is
+part of CI (`make function-ci`).
 
 The table gives each target of the statement of work against its measured
 result.
@@ -38,61 +41,55 @@ result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | bench workload | met |
-| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make hop-latency | met |
-| Bench runs, RTL and both netlists | all pass | 8 of 8, gatesim from 3 random starts and all ones | signoff, r05 | met |
-| Mutants caught, all / control | 85% / 70% | passed, 3 survivors | signoff, r05 | met |
-| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | signoff, r05 | met |
-| Equivalence, RTL match, crossings, structure | pass | pass | signoff, r05 | met |
-| Instances | about 50,000 | 110,032 synthesized, 113,274 placed with taps and tree | r01, r05 | open |
-| Utilization of the L-shaped core | 66% at most | 55.9% | make check-utilization, r05 | met |
-| Setup and hold, func, SS / TT / FF | no negative slack | met; setup +19.2 ps on clk_adc, hold +11.2 ps | signoff, r05 | met |
-| Setup and hold, shift, SS / TT / FF | no negative slack | hold -4.5 ps on 8 converter inputs at FF, -2.5 ps on 2 at TT | signoff, r05 | open |
-| Slew, capacitance, fanout | Liberty limits | 66 pins over the slew limit, worst 18.6 ns on a tie net | signoff, r05 | open |
-| Insertion clk_adc / clk_d2 / clk_d4, SS | 350 / 420 / 420 ps | 297.5 / 333.6 / 343.6 ps | make clock-report, r05 | met |
-| Skew in each domain, SS | 80 ps | 19.0 / 6.4 / 62.3 ps on flip-flops; two clk_d4 macros widen it to 80.5 and 83.0 ps | make clock-report, r05 | open |
-| Skew clk_adc to clk_d2 / clk_d4, SS | 80 ps | 45.8 / 62.7 ps | make clock-report, r05 | met |
-| SLVT share of instances | 35% | 10.2% | make check-slvt, r05 | met |
-| Hold buffers at macro inputs (DR-12) | counted | 214 at 1,313 inputs | make check-hold-buffers, r05 | met |
-| Static IR drop, VDD / VSS | 3% | 1.30% / 1.07%, estimate | signoff, r05 | met |
-| Routing, antenna, DRC, LVS | clean | pass, no overflow; the kit has no antenna rules, DRC on 87 of 435 windows | signoff, r05 | met |
-| Scan shift, 8 chains | every chain shifts | pass (6 x 858, 96, 61 flops) | make scan-shift, r05 | met |
-| Four-state outputs after reset | no X | pass | make xstate | met |
+| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make hop-latency, r06 | met |
+| Bench runs, RTL and both netlists | all pass | 8 of 8, gatesim from random starts and all ones | signoff, r06 | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95%, 3 survivors | signoff, r06 | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | signoff, r06 | met |
+| Equivalence, RTL match, crossings, structure | pass | pass | signoff, r06 | met |
+| Instances | about 50,000 | 110,032 synthesized, 113,912 placed with taps and tree | signoff, r06 | open |
+| Utilization of the L-shaped core | 66% at most | 56.2% | make check-utilization, r06 | met |
+| Setup, func, SS / TT / FF | no negative slack | +24.2 / +244.6 / +307.5 ps | signoff, r06 | met |
+| Hold, func, SS / TT / FF | no negative slack | +33.0 / +20.6 / +5.5 ps (FF into a macro, estimate) | signoff, r06 | met |
+| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.2 ns or more; hold +28.2 / +17.1 / +5.5 ps | signoff, r06 | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.277 ns against 0.32 | signoff, r06 | met |
+| Insertion clk_adc / clk_d2 / clk_d4, SS | 350 / 420 / 420 ps | 303.9 / 331.6 / 347.2 ps | make clock-report, r06 | met |
+| Skew in each domain, SS | 80 ps | 23.0 / 5.1 / 66.4 ps on flip-flops; 70.7 ps on clk_d4 with its 17 macros | make clock-report, r06 | met |
+| Skew clk_adc to clk_d2 / clk_d4, SS | 80 ps | 40.7 / 66.3 ps | make clock-report, r06 | met |
+| SLVT share of instances | 35% | 10.2% | make check-slvt, r06 | met |
+| Hold buffers at macro inputs (DR-12) | counted | 19 at 1,313 inputs | make check-hold-buffers, r06 | met |
+| Static IR drop, VDD / VSS | 3% | 1.30% / 1.07%, estimate | signoff, r06 | met |
+| Power, workload, TT | - | 59.6 mW, estimate | signoff, r06 | - |
+| Routing, antenna, DRC, LVS | clean | pass, no overflow; the kit has no antenna rules, DRC on 87 of 435 windows | signoff, r06 | met |
+| Scan shift, 8 chains | every chain shifts | pass (6 x 858, 96, 61 flops) | make scan-shift, r06 | met |
+| Four-state outputs after reset | no X | pass | make xstate, r06 | met |
 
 Figures that rest on the macros' typical-only views (power, IR drop and any
-path through a macro) are estimates. The DRC deck ran on 87 of the die's 435
-windows, and its 75,085 markers in rules that stock blocks also break were
-not judged, as the sign-off command sets out.
+path through a macro, such as the worst hold at FF) are estimates. The DRC
+deck ran on 87 of the die's 435 windows, and its 76,258 markers in rules that
+stock blocks also break were not judged, as the sign-off command sets out.
 
 ## Open items
 
-- Slew: the floorplan stage keeps synthesis's single tie cell per constant,
-  so one TIEHI drives 399 pins across the die. The ECO stage (`make eco`)
-  splits the tie nets, repairs slew and pads the converter inputs, but in
-  run 05 its detailed route first stopped with DRT-0206 and then, with the
-  taps locked, routed the whole block again and diverged, so sign-off reads
-  the finished layout. The floorplan stage now splits the ties itself
-  (flow/floorplan.tcl, section "Tie cells"); that change has been run through
-  global placement only (setup met, floorplan check passed), not yet to a
-  routed layout.
-- Hold in shift mode on the converter inputs, by at most 4.5 ps: the flow's
-  SDC did not hold the zero external delay of shift mode, so hold repair
-  never saw these paths. constraints/flow.sdc now gives those inputs a
-  minimum delay of zero; that change has not yet been run to a routed
-  layout.
-- Two clk_d4 macro clock pins land late enough to widen the domain to 80.5
-  and 83.0 ps. cts.tcl picks each macro's tap by distance, and the two far
-  channel-filter history macros had their nearest tree buffer 63 and 100 um
-  away.
 - The instance count is about twice the statement's estimate of 50,000. The
   arithmetic that the specification fixes (23-bit histories, 18-bit
   coefficients, 16-bit complex weights with a full-precision update) sets it;
   CF_MACS = 4 is the setting nearest the estimate (runs/r01_first_synthesis.rst).
   The locked planned size `cells = 100000` in signoff/btrx.limits.toml is
-  twice the statement's 50,000 instances and is listed in signoff/pending.
-- Detailed routing needs about 36 GB, so a routing run needs the machine to
+  twice the statement's 50,000 instances and is listed in signoff/pending
+  (limits-planned-size); the size check passes against the locked figure.
+- Hold at the fast corner is +5.5 ps into a macro whose timing rests on its
+  typical-only view. A top that times this block flat may read a few ps
+  less than the block alone; no flat timing at a top was run.
+- The locked limits give no timing budget for scan_in and scan_out, or for
+  any port in shift mode. constraints/shift.sdc bounds each of them with
+  set_max_delay and a written reason.
+- The ECO stage (`make eco`) exists as a scripted stage on the routed
+  database but was not needed in run 06; in run 05 its detailed route did
+  not finish (runs/r05_first_full_pass.rst, section 5).
+- Detailed routing needs about 35 GB, so a routing run needs the machine to
   itself.
-- `make ci` takes about 35 minutes, most of it in global placement, against
-  an aim of 20 minutes.
+- `make ci` takes about 33 minutes, most of it in synthesis and global
+  placement, against an aim of 20 minutes.
 
 ## Layout of the repository
 
@@ -128,12 +125,13 @@ flow through global placement, `signoff run --early` on the placed database
 and the floorplan check.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the hand-off views
-(`make views`: GDS, LEF abstract of the L-shaped block, Liberty for the slow
-and the fast corner, each written in a session of its own from an SDC without
-set_driving_cell, netlist, SPEF and the SDC of both modes, with the clock
+(`make views`: GDS, LEF abstract of the L-shaped block, Liberty and SPEF for
+the slow, typical and fast corners, each written in a session of its own
+from an SDC without set_driving_cell, netlist, SPEF and the SDC of both modes, with the clock
 reports), runs the own checks (`make checks`: clock report, SLVT share,
 hold buffers at macro inputs, utilization of the L-shaped core, scan shift,
 hop latency, four-state simulation, floorplan) and each of them on its broken
-input (`make checks-bad`), and then the whole `signoff run`. It takes about
-three hours on 8 threads. build/ may be a link to a folder outside the
+input (`make checks-bad`), and then the whole `signoff run`. In run 06 the
+stages to GDS took 2 h 55 min on 8 threads, and the views, checks and
+sign-off about 45 minutes more. build/ may be a link to a folder outside the
 checkout.
