@@ -36,7 +36,10 @@ $(FINAL_DIR)/final.odb: $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/finish.tcl RUN_LOG_NAME_STEM=finish
 	cp $(FLOW_BUILD)/synth.v $(FINAL_DIR)/synth.v
 
+# finish.tcl writes these beside final.odb. The recipe makes make read their
+# new dates, so the GDS is remade after a new finish (in run 06 it was not).
 $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.odb
+	@test -f $@ || { echo "$@ was not written by the finish stage"; exit 1; }
 
 # The KLayout technology finds its LEFs relative to the DEF's folder, so it is
 # generated for that folder. Cells stay instances, merged from the kit's GDS.
