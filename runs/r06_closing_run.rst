@@ -27,7 +27,11 @@ changed. The stage times and peak memory from make were:
    build/flow/results/final.odb: 3:55.95 elapsed, 5164324 KB peak
    build/flow/results/final.gds: 0:13.92 elapsed, 931836 KB peak
 
-Synthesis gave 110,049 cells. The floorplan stage inserted 84 TIELO and 398
+The make run stopped after the finish stage without remaking the GDS, since
+final.def had a rule without a recipe; a second call, make
+build/flow/results/final.gds, wrote it from the new DEF (fixed in commit
+e1bbb6b). Yosys's statistics gave 110,049 cells after synthesis (sign-off
+counts 110,032 in the same netlist). The floorplan stage inserted 84 TIELO and 398
 TIEHI cells, one per load. Placement met setup at the slow corner in func
 mode on every clock (clk_adc +21.5 ps). Global routing left no overflow on
 any layer (M2 49.4%, M3 41.4%, M4 21.8% of their capacity). Detailed routing
