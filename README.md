@@ -88,8 +88,9 @@ stock blocks also break were not judged, as the sign-off command sets out.
   not finish (runs/r05_first_full_pass.rst, section 5).
 - Detailed routing needs about 35 GB, so a routing run needs the machine to
   itself.
-- `make ci` takes about 33 minutes, most of it in synthesis and global
-  placement, against an aim of 20 minutes.
+- `.ci/run` (`make ci`) took 28 minutes in a fresh clone of commit 35fa22c
+  with an empty HOME, most of it in synthesis and global placement, against
+  an aim of 20 minutes.
 
 ## Layout of the repository
 
