@@ -174,7 +174,16 @@ wrote runs/signoff.csv), gave:
 
    SIGNOFF PASS btrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures:
+A third full run on the same layout at commit 8f064fe, after the make rule
+fix and the pending row's new wording, compared its figures with that record
+and passed:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS btrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures of the run at 609c66d:
 
 ======================  ====================================================
 Item                    Value

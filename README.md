@@ -21,10 +21,12 @@ pins on the west edge and the AXI and test pins on the south edge.
 placement, the clock tree, routing, filler cells and GDS, and the whole
 `signoff` command in both modes passed on that layout:
 
-    SIGNOFF PASS btrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The layout was made by the flow stages of commit de1c5a0 and signed off at
-commit 609c66d; the figures below come from that run unless the table says
+commit 609c66d (with --record, which wrote runs/signoff.csv); a third full
+run on the same layout at commit 8f064fe passed again, the record check
+included. The figures below come from run 06 unless the table says
 otherwise. Run 06 fixed the three failures of run 05 (runs/r05_first_full_pass.rst):
 slew on a shared tie net, hold in shift mode on the converter inputs, and two
 late macro clocks. One item stays open: the locked planned size (see Open
