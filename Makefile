@@ -9,7 +9,7 @@ CONFIG  := signoff/btrx.toml
 JOBS    ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci model-test cases units bench function-ci mutants coverage early check-floorplan \
+.PHONY: all ci ci-rtl ci-flow model-test cases units bench function-ci mutants coverage early check-floorplan \
         hop-latency xstate hop-latency-bad xstate-bad checks checks-bad signoff clean
 
 all: ci
@@ -91,14 +91,19 @@ include flow/backend.mk
 SCAN_NETLIST = $(SIGNED_NETLIST)
 include tb/scan/scan.mk
 
-early: build/flow/results/place_global.odb
+early: build/flow/results/place_global_ci.odb
 	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out build/signoff_early
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test units function-ci hop-latency xstate flow-ci early check-floorplan
+# The flow and the RTL checks run side by side, one job each.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow ci-rtl
+
+ci-rtl: model-test units function-ci hop-latency xstate
+ci-flow: flow-ci early check-floorplan
 
 # The project's own checks, and each of them on its broken input
 checks: own-checks scan-shift hop-latency xstate check-floorplan-placed

@@ -50,7 +50,8 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/pdn.tcl RUN_LOG_NAME_STEM=pdn
 
 $(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/pdn.odb flow/place_global.tcl $(FLOW_COMMON)
-	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/place_global.tcl RUN_LOG_NAME_STEM=place_global
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/place_global.tcl RUN_LOG_NAME_STEM=place_global \
+	    PLACE_GLOBAL_QUICK=0 PLACE_GLOBAL_DB=$(abspath $@)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place_global.odb flow/place.tcl $(FLOW_COMMON)
 	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/place.tcl RUN_LOG_NAME_STEM=place
@@ -61,8 +62,13 @@ pdn:          $(FLOW_BUILD)/pdn.odb
 place_global: $(FLOW_BUILD)/place_global.odb
 place:        $(FLOW_BUILD)/place.odb
 
-# signoff's early run reads the globally placed database from results.
-$(FLOW_BUILD)/results/place_global.odb: $(FLOW_BUILD)/place_global.odb
+# CI's own placement, by wirelength alone
+$(FLOW_BUILD)/place_global_ci.odb: $(FLOW_BUILD)/pdn.odb flow/place_global.tcl $(FLOW_COMMON)
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=flow/place_global.tcl RUN_LOG_NAME_STEM=place_global_ci \
+	    PLACE_GLOBAL_QUICK=1 PLACE_GLOBAL_DB=$(abspath $@)
+
+# signoff's early run reads CI's placement from results.
+$(FLOW_BUILD)/results/place_global_ci.odb: $(FLOW_BUILD)/place_global_ci.odb
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -72,7 +78,7 @@ $(FLOW_BUILD)/results/place_global.odb: $(FLOW_BUILD)/place_global.odb
 CHECK_FLOORPLAN = openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-placed check-floorplan-bad
-check-floorplan: $(FLOW_BUILD)/place_global.odb
+check-floorplan: $(FLOW_BUILD)/place_global_ci.odb
 	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) CHECK_STAGE=global $(CHECK_FLOORPLAN)
 
 check-floorplan-placed: $(FLOW_BUILD)/place.odb
@@ -106,7 +112,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 # the floorplan check on illegal macros. Constraint names that match nothing
 # are only warnings in OpenSTA, so the stage logs are searched for them.
 .PHONY: flow-ci
-flow-ci: $(FLOW_BUILD)/results/place_global.odb check-floorplan
+flow-ci: $(FLOW_BUILD)/results/place_global_ci.odb check-floorplan
 	@! grep -HE 'STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/floorplan.log \
-	    $(FLOW_LOGS)/pdn.log $(FLOW_LOGS)/place_global.log \
+	    $(FLOW_LOGS)/pdn.log $(FLOW_LOGS)/place_global_ci.log \
 	    || { echo "flow-ci: a constraint matches nothing"; exit 1; }

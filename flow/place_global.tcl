@@ -9,8 +9,14 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+# CI places by wirelength alone, into a database of its own. The timing- and
+# routability-driven passes only move cells, and took most of CI's time.
 source $::env(FASTROUTE_TCL)
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+if {$::env(PLACE_GLOBAL_QUICK)} {
+  global_placement -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+}
 global_connect
 estimate_parasitics -placement
 
@@ -148,7 +154,8 @@ set report_dir $::env(FLOW_BUILD)/reports
 file mkdir $report_dir
 
 # check_setup only warns, so its report is read back.
-set report $report_dir/place_global_check_setup.rpt
+set stage [file rootname [file tail $::env(PLACE_GLOBAL_DB)]]
+set report $report_dir/${stage}_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
 set file [open $report]
 set text [read $file]
@@ -165,4 +172,4 @@ report_tns
 report_wns
 report_checks -path_delay max -group_path_count 1 -format end
 
-write_db $::env(FLOW_BUILD)/place_global.odb
+write_db $::env(PLACE_GLOBAL_DB)

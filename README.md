@@ -125,7 +125,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, the unit benches, `signoff run --only
 lock,design,bench,mutants,coverage`, the hop-latency and four-state tests, the
 flow through global placement, `signoff run --early` on the placed database
-and the floorplan check.
+and the floorplan check. The RTL checks run beside the flow. CI places by
+wirelength alone, into build/flow/place_global_ci.odb, since the timing- and
+routability-driven passes only move cells and change nothing that CI judges.
+The timing-driven placement is built by `make signoff`.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the hand-off views
 (`make views`: GDS, LEF abstract of the L-shaped block, Liberty and SPEF for
