@@ -90,9 +90,10 @@ stock blocks also break were not judged, as the sign-off command sets out.
   not finish (runs/r05_first_full_pass.rst, section 5).
 - Detailed routing needs about 35 GB, so a routing run needs the machine to
   itself.
-- `.ci/run` (`make ci`) took 28 minutes in a fresh clone of commit 35fa22c
-  with an empty HOME, most of it in synthesis and global placement, against
-  an aim of 20 minutes.
+- `.ci/run` (`make ci`) took 19.5 minutes in a fresh clone of commit
+  62efeb2 with an empty HOME, beside a flow run on 8 threads, against an aim
+  of 20 minutes. Synthesis took 15.5 of them there (6.4 in the clone of
+  35fa22c, which ran alone), so the margin depends on the machine.
 
 ## Layout of the repository
 
