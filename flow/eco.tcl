@@ -2,8 +2,8 @@
 # eco.tcl : electrical and timing ECO on the finished layout
 # ==============================================================================
 # ECO_LIST may name a file of violations, one "setup PIN" or "hold PIN" a
-# line (endpoint pins as the timer names them). Tie cells and the electrical
-# limits are repaired in every run.
+# line (endpoint pins as the timer names them). The electrical limits are
+# repaired in every run.
 set ::clock_tree_built 1
 source flow/open.tcl
 open_stage $::env(FLOW_BUILD)/results/final.odb
@@ -61,14 +61,6 @@ foreach inst [$block getInsts] {
 # reports of every mode, which this session's flow SDC does not hold, so the
 # cell goes in whatever slack the end has here. Setup ends go to repair_timing.
 global_route -start_incremental
-
-# The floorplan stage keeps synthesis's single tie cell per constant, whose
-# net reaches hundreds of pins across the die and breaks the slew limit. Each
-# load gets a tie cell of its own beside it.
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 0 $library/$cell/$port
-}
 repair_design
 
 set index 0
@@ -128,8 +120,9 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # ------------------------------------------------------------------------------
 # Detailed route and filler cells
 # ------------------------------------------------------------------------------
-# A plain detailed route costs minutes per 10,000 cells however small the
-# change, so it runs only when a net lost its wires.
+# The router reads guides for every net and routes the whole block again,
+# however small the change, at 38 GB, so it runs only when a net lost its
+# wires.
 if {[dict size $touched]} {
   detailed_route \
     -output_drc  $report_dir/eco_drc.rpt \
