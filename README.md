@@ -85,9 +85,15 @@ stock blocks also break were not judged, as the sign-off command sets out.
 - The locked limits give no timing budget for scan_in and scan_out, or for
   any port in shift mode. constraints/shift.sdc bounds each of them with
   set_max_delay and a written reason.
-- The ECO stage (`make eco`) exists as a scripted stage on the routed
-  database but was not needed in run 06; in run 05 its detailed route did
-  not finish (runs/r05_first_full_pass.rst, section 5).
+- The ECO stage (`make eco`) is a scripted stage on the routed database.
+  Run 06 left nothing for it, and with flow/eco.list empty it ran through
+  on run 06's layout in 5.5 minutes, leaving every wire in place (commit
+  9521e00). Any change that removes wires makes its detailed route read
+  the guides of every net and route the whole block again: a trial that
+  replaced the 474 tie cells reached 38 GB in 7 minutes and was stopped.
+  An ECO therefore needs the machine to itself, as routing does. The ECO's
+  own detailed route has not yet run to the end (runs/r05_first_full_pass.rst,
+  section 5).
 - Detailed routing needs about 35 GB, so a routing run needs the machine to
   itself.
 - `.ci/run` (`make ci`) took 19.5 minutes in a fresh clone of commit
