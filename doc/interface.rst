@@ -2,9 +2,9 @@
 .. interface.rst  PHONOLITE-BTRX ports, registers and bus behaviour
 .. ===========================================================================
 
-==================================
+======================================
 PHONOLITE-BTRX Interface Specification
-==================================
+======================================
 
 1 Ports
 =======
@@ -16,19 +16,19 @@ table lists the ports in the order of the module header.
 ==============  ===  =====  ========  =========================================================
 Port            Dir  Width  Clock     Function
 ==============  ===  =====  ========  =========================================================
-clk_adc         in   1               converter clock, 1,062.5 MHz
+clk_adc         in   1                converter clock, 1,062.5 MHz
 rst_adc_n       in   1      async     resets the clk_adc, clk_d2 and clk_d4 domains
 adc_i           in   12     clk_adc   in-phase sample, two's complement
 adc_q           in   12     clk_adc   quadrature sample, two's complement
 adc_valid       in   1      clk_adc   sample valid; a low sample enters the mixer as zero
-clk_bt          in   1               modem clock, 128 MHz, asynchronous
+clk_bt          in   1                modem clock, 128 MHz, asynchronous
 rst_bt_n        in   1      async     resets the clk_bt domain
 hop_strobe      in   1      clk_bt    hop request, one cycle
 hop_channel     in   7      clk_bt    channel number 0 to 78, valid with hop_strobe
 mdm_valid       out  1      clk_bt    output sample valid, one cycle per sample
 mdm_i           out  16     clk_bt    output in-phase sample
 mdm_q           out  16     clk_bt    output quadrature sample
-clk_cfg         in   1               AXI4-Lite clock, 531.25 MHz, asynchronous
+clk_cfg         in   1                AXI4-Lite clock, 531.25 MHz, asynchronous
 rst_cfg_n       in   1      async     resets the clk_cfg domain
 axi_awvalid     in   1      clk_cfg   write address valid
 axi_awready     out  1      clk_cfg   write address ready
@@ -142,7 +142,7 @@ Offset   Name            Access  Reset         Content
 0x020    BK_POWER        RO      0x0           blocker power P
 0x024    BK_OFFSET       RO      0x0           bits [15:0] blocker offset off, two's complement
 0x028    BK_THRESH       RW      0x00001000    power threshold for adaptation
-0x02C    BK_WINDOW       RW      0x00008000    bits [16:0] largest |off| that allows adaptation
+0x02C    BK_WINDOW       RW      0x00008000    bits [16:0] largest magnitude of off that allows adaptation
 0x030    LMS_STEP        RW      0x6           bits [3:0] step shift LMS_STEP
 0x034    FIFO_DROPS      RO      0x0           words dropped at a full FIFO, wraps
 0x040    TBL_SEL         RW      0x0           bits [3:0] table select

@@ -2,9 +2,9 @@
 .. specification.rst  PHONOLITE-BTRX block specification
 .. ===========================================================================
 
-=================================
+==================================
 PHONOLITE-BTRX Block Specification
-=================================
+==================================
 
 1 Design
 ========
@@ -158,19 +158,19 @@ crossing it takes part in and tells the other side through a reset notice.
 The other side keeps running. The table gives the effect on each crossing.
 
 ===================  ==========================================  ==============================================
-Reset                Effect in the block                          Effect on the other domains
+Reset                Effect in the block                         Effect on the other domains
 ===================  ==========================================  ==============================================
-rst_adc_n alone      datapath, retune core, register file and     clk_bt side ignores strobes and answers
-                     FIFO write side reset; no channel loaded;    pending slots as done; FIFO read side empties
-                     SRAM contents kept                           and sends nothing until the write side has
-                                                                  restarted; clk_cfg side ends a waiting
-                                                                  access and refuses new ones with SLVERR
-rst_bt_n alone       hop slots and FIFO read side reset;          clk_d4 side ignores hop toggles, empties
-                     mdm_valid low                                the FIFO and drops outputs until the read
-                                                                  side has restarted
-rst_cfg_n alone      AXI slave idle, any access in flight         clk_d4 side finishes a request it has seen
-                     abandoned without a response                 and then ignores the request toggle until
-                                                                  the clk_cfg side has restarted
+rst_adc_n alone      datapath, retune core, register file and    clk_bt side ignores strobes and answers
+                     FIFO write side reset; no channel loaded;   pending slots as done; FIFO read side empties
+                     SRAM contents kept                          and sends nothing until the write side has
+                                                                 restarted; clk_cfg side ends a waiting
+                                                                 access and refuses new ones with SLVERR
+rst_bt_n alone       hop slots and FIFO read side reset;         clk_d4 side ignores hop toggles, empties
+                     mdm_valid low                               the FIFO and drops outputs until the read
+                                                                 side has restarted
+rst_cfg_n alone      AXI slave idle, any access in flight        clk_d4 side finishes a request it has seen
+                     abandoned without a response                and then ignores the request toggle until
+                                                                 the clk_cfg side has restarted
 ===================  ==========================================  ==============================================
 
 While a side is in reset as seen through its notice, the receiving side of
@@ -200,13 +200,13 @@ stretches its internal reset so that it covers its crossings' hold times and
 the other sides' notice synchronizers. The table gives the figures.
 
 ===========  ===============  ==================  =========================  ===========================
-Reset        Minimum pulse    Internal reset      Crossing source hold        Notice seen by other side
+Reset        Minimum pulse    Internal reset      Crossing source hold       Notice seen by other side
 ===========  ===============  ==================  =========================  ===========================
-rst_adc_n    4 clk_adc        63 clk_adc after    8 clk_d4 cycles             3 clk_bt, 3 clk_cfg cycles
-                              release             (30.1 ns)                   (23.4 ns, 5.6 ns)
-rst_bt_n     4 clk_bt         16 clk_bt after     4 clk_bt cycles             3 clk_d4 cycles (11.3 ns)
+rst_adc_n    4 clk_adc        63 clk_adc after    8 clk_d4 cycles            3 clk_bt, 3 clk_cfg cycles
+                              release             (30.1 ns)                  (23.4 ns, 5.6 ns)
+rst_bt_n     4 clk_bt         16 clk_bt after     4 clk_bt cycles            3 clk_d4 cycles (11.3 ns)
                               release             (31.3 ns)
-rst_cfg_n    4 clk_cfg        32 clk_cfg after    16 clk_cfg cycles           3 clk_d4 cycles (11.3 ns)
+rst_cfg_n    4 clk_cfg        32 clk_cfg after    16 clk_cfg cycles          3 clk_d4 cycles (11.3 ns)
                               release             (30.1 ns)
 ===========  ===============  ==================  =========================  ===========================
 
@@ -341,11 +341,11 @@ the last to use converter sample 32j + 31. The stages are given below, with
 =====  ============================================  ====================================
 Stage  Output                                        Coefficients h[k]
 =====  ============================================  ====================================
-hb1    u1[j] = sat14(rnd(sum h[k] m[2j+1-k], 8))      HB, k = 0 to 10
-hb2    u2[j] = sat16(rnd(sum h[k] u1[2j+1-k], 8))     HB, k = 0 to 10
-hb3    u3[j] = sat18(rnd(sum h[k] u2[2j+1-k], 8))     HB, k = 0 to 10
-dec4   u4[j] = sat20(rnd(sum h[k] u3[2j+1-k], 14))    D4, k = 0 to 7
-dec5   u5[j] = sat22(rnd(sum h[k] u4[2j+1-k], 14))    D5, k = 0 to 15
+hb1    u1[j] = sat14(rnd(sum h[k] m[2j+1-k], 8))     HB, k = 0 to 10
+hb2    u2[j] = sat16(rnd(sum h[k] u1[2j+1-k], 8))    HB, k = 0 to 10
+hb3    u3[j] = sat18(rnd(sum h[k] u2[2j+1-k], 8))    HB, k = 0 to 10
+dec4   u4[j] = sat20(rnd(sum h[k] u3[2j+1-k], 14))   D4, k = 0 to 7
+dec5   u5[j] = sat22(rnd(sum h[k] u4[2j+1-k], 14))   D5, k = 0 to 15
 =====  ============================================  ====================================
 
 The coefficient sets are listed below. HB sums to 512, D4 and D5 to 32,768, so
@@ -512,15 +512,15 @@ counted. With the nominal step the FIFO holds at most two words.
 All 17 macros are clocked by clk_d4 and reached through wrappers in rtl/. The
 table lists them.
 
-=========================  ==================  =====  ==============  ==========================================
-Group                      Kit macro           Count  Size (um)       Contents
-=========================  ==================  =====  ==============  ==========================================
-decimator history          fakeregfile_32x46   4      6.08 x 16.80    even and odd phase of dec4 and dec5
-channel-filter history     fakeregfile_32x46   4      6.08 x 16.80    one slice's samples, 23-bit I and Q
-channel-filter coefficients fakeram7_64x21     4      5.51 x 11.20    8 sets of 8 taps, s18
-tuning table               fakeram7_128x64     1      16.72 x 21.60   per channel: increment, step and set
-canceller weights          fakeram7_128x64     4      16.72 x 21.60   per channel: 2 complex taps per macro
-=========================  ==================  =====  ==============  ==========================================
+===========================  ==================  =====  ==============  ==========================================
+Group                        Kit macro           Count  Size (um)       Contents
+===========================  ==================  =====  ==============  ==========================================
+decimator history            fakeregfile_32x46   4      6.08 x 16.80    even and odd phase of dec4 and dec5
+channel-filter history       fakeregfile_32x46   4      6.08 x 16.80    one slice's samples, 23-bit I and Q
+channel-filter coefficients  fakeram7_64x21      4      5.51 x 11.20    8 sets of 8 taps, s18
+tuning table                 fakeram7_128x64     1      16.72 x 21.60   per channel: increment, step and set
+canceller weights            fakeram7_128x64     4      16.72 x 21.60   per channel: 2 complex taps per macro
+===========================  ==================  =====  ==============  ==========================================
 
 The kit ships typical-corner views only for these macros, so every figure that
 rests on them is an estimate, and sign-off derates them by 10%. Their 50 ps

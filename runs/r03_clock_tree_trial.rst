@@ -14,14 +14,14 @@ placement at CF_MACS = 4, and global and detailed routing (flow/route.tcl) on
 an earlier CF_MACS = 5 placement. The figures at the clock tree use placement
 parasitics, those at global route global-route parasitics.
 
-===========================  =========  ===========  ===================  ==========  ============
+===========================  =========  ===========  ====================  ==========  ============
 Stage                        Time       Peak memory  Setup WNS / TNS (ps)  Hold WNS    Hold buffers
-===========================  =========  ===========  ===================  ==========  ============
-tree, CF_MACS 4              1:00       4.6 GB       -                    -           -
-repair, CF_MACS 4            24:45      4.8 GB       -139 / -659          +11.9 ps    2,422
-repair, CF_MACS 5            28:22      5.0 GB       -191 / -2,115        -2.3 ps     2,224
-global route, CF_MACS 5      13:20      6.1 GB       -215 / -2,788        +9.7 ps     141 more
-===========================  =========  ===========  ===================  ==========  ============
+===========================  =========  ===========  ====================  ==========  ============
+tree, CF_MACS 4              1:00       4.6 GB       -                     -           -
+repair, CF_MACS 4            24:45      4.8 GB       -139 / -659           +11.9 ps    2,422
+repair, CF_MACS 5            28:22      5.0 GB       -191 / -2,115         -2.3 ps     2,224
+global route, CF_MACS 5      13:20      6.1 GB       -215 / -2,788         +9.7 ps     141 more
+===========================  =========  ===========  ====================  ==========  ============
 
 2 Clock tree
 ============
