@@ -12,39 +12,43 @@ clock tree, 5% derate and the specification's uncertainty. Figures that rest
 on the macros' typical-only views are estimates. A dash marks a figure that
 the stage does not give.
 
-=====  ======  ===============  ==================  =================  =========  ========  =====  ==================
-Run    Commit  Stage reached    WNS (ps) by clock   TNS (ps)           Hold       Overflow  DRC    Area (um2)
-=====  ======  ===============  ==================  =================  =========  ========  =====  ==================
-r01    8ab91d3 synthesis        -                   -                  -          -         -      16,445 (CF_MACS 5)
-r02    7621c3a detailed place   adc -178.7,         adc -789.6,        -          -         -      16,113 cells and
-                                d2 +184.1,          cfg -77.1                                      macros, 54% of the
-                                d4 +553.7,                                                         L-shaped core
+===  =======  ================  ===================  =============  ==========  ========  ====  ====================
+Run  Commit   Stage reached     WNS (ps) by clock    TNS (ps)       Hold        Overflow  DRC   Area (um2)
+===  =======  ================  ===================  =============  ==========  ========  ====  ====================
+r01  8ab91d3  synthesis         -                    -              -           -         -     16,445 (CF_MACS 5)
+r02  7621c3a  detailed place    adc -178.7,          adc -789.6,    -           -         -     16,113 cells and
+                                d2 +184.1,           cfg -77.1                                  macros, 54% of the
+                                d4 +553.7,                                                      L-shaped core
                                 cfg -42.7,
                                 bt +3446.4
-r03    8115065 global route     all clocks -139     adc -659           +11.9 ps   0         -      CF_MACS 4 at CTS;
-                (CF_MACS 5),     at CTS (CF_MACS 4);                    at CTS                         route on CF_MACS 5
-                detailed route   -215 at global
-                stopped at 20 GB route
-r04    c8ad4da detailed place   adc +18.1,          0                  -          -         -      16,134, 54.6% of the
-                                d2 +320.6,                                                         L-shaped core
+r03  8115065  global route      all clocks -139      adc -659       +11.9 ps    0         -     CF_MACS 4 at CTS;
+              (CF_MACS 5),      at CTS (CF_MACS 4);                 at CTS                      route on CF_MACS 5
+              detailed route    -215 at global
+              stopped at 20 GB  route
+r04  c8ad4da  detailed place    adc +18.1,           0              -           -         -     16,134, 54.6% of the
+                                d2 +320.6,                                                      L-shaped core
                                 d4 +543.1,
                                 cfg +381.0,
                                 bt +3468.2
-r05    892e290 GDS and full    adc +19.2,          0 (func);          +11.2 ps   0         pass   16,533 with macros,
-                sign-off        d2 +232.0,          shift hold         (func);                       55.9% of the
-                                d4 +263.3,          -4.5 ps at FF      -4.5 ps                       L-shaped core
-                                cfg +386.7,                            (shift FF)
+r05  892e290  GDS and full      adc +19.2,           0 (func);      +11.2 ps    0         pass  16,533 with macros,
+              sign-off          d2 +232.0,           shift hold     (func);                     55.9% of the
+                                d4 +263.3,           -4.5 ps at FF  -4.5 ps                     L-shaped core
+                                cfg +386.7,                         (shift FF)
                                 bt +3469.5
-r06    de1c5a0 GDS and full    adc +24.2,          0                  +33.0 ps   0         pass   16,625 with macros,
-                sign-off,       d2 +229.1,                             (SS);                         56.2% of the
-                SIGNOFF PASS    d4 +286.5,                             +5.5 ps                       L-shaped core
-                                cfg +390.0,                            (FF,
-                                bt +3501.5                             estimate)
-=====  ======  ===============  ==================  =================  =========  ========  =====  ==================
+r06  de1c5a0  GDS and full      adc +24.2,           0              +33.0 ps    0         pass  16,625 with macros,
+              sign-off,         d2 +229.1,                          (SS);                       56.2% of the
+              SIGNOFF PASS      d4 +286.5,                          +5.5 ps                     L-shaped core
+                                cfg +390.0,                         (FF,
+                                bt +3501.5                          estimate)
+r07  62efeb2  GDS and full      as r06               0              as r06      0         pass  as r06; final.def
+              sign-off from                                                                     identical to r06's
+              a fresh clone,
+              SIGNOFF PASS
+===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
-r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst
-and r06_closing_run.rst. RTL freeze is declared at commit e58d6f4, the RTL of
-runs 04 and 05. The WNS of runs 05 and 06 is from the extracted
-layout at the slow corner (flow/finish.tcl); the hold of run 06 is
-sign-off's.
+r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
+r06_closing_run.rst and r07_clean_rebuild.rst. RTL freeze is declared at
+commit e58d6f4, the RTL of runs 04 to 07. The WNS of runs 05 to 07 is from
+the extracted layout at the slow corner (flow/finish.tcl); the hold of runs
+06 and 07 is sign-off's.

@@ -26,8 +26,12 @@ placement, the clock tree, routing, filler cells and GDS, and the whole
 The layout was made by the flow stages of commit de1c5a0 and signed off at
 commit 609c66d (with --record, which wrote runs/signoff.csv); a third full
 run on the same layout at commit 8f064fe passed again, the record check
-included. The figures below come from run 06 unless the table says
-otherwise. Run 06 fixed the three failures of run 05 (runs/r05_first_full_pass.rst):
+included. Run 07 (runs/r07_clean_rebuild.rst) ran one `make signoff` in a
+fresh clone of commit 62efeb2 with an empty build folder. In 3 h 18 min it
+rebuilt the same layout (final.def identical byte for byte, the GDS
+identical in KLayout's comparison), passed every own check and gave SIGNOFF
+PASS again, with every sign-off figure equal to run 06's. The figures below
+come from run 06 unless the table says otherwise. Run 06 fixed the three failures of run 05 (runs/r05_first_full_pass.rst):
 slew on a shared tie net, hold in shift mode on the converter inputs, and two
 late macro clocks. One item stays open: the locked planned size (see Open
 items).
@@ -144,7 +148,7 @@ from an SDC without set_driving_cell, netlist, SPEF and the SDC of both modes, w
 reports), runs the own checks (`make checks`: clock report, SLVT share,
 hold buffers at macro inputs, utilization of the L-shaped core, scan shift,
 hop latency, four-state simulation, floorplan) and each of them on its broken
-input (`make checks-bad`), and then the whole `signoff run`. In run 06 the
-stages to GDS took 2 h 55 min on 8 threads, and the views, checks and
-sign-off about 45 minutes more. build/ may be a link to a folder outside the
+input (`make checks-bad`), and then the whole `signoff run`. In run 07 the
+whole `make signoff` took 3 h 18 min on 8 threads from an empty build
+folder, 2 h 27 min of it in the stages to GDS. build/ may be a link to a folder outside the
 checkout.
