@@ -122,8 +122,14 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # ------------------------------------------------------------------------------
 # The router reads guides for every net and routes the whole block again,
 # however small the change, at 38 GB, so it runs only when a net lost its
-# wires.
+# wires. Every signal wire is removed first: routed over the kept wires, the
+# trial with one delay cell met 2.7 million violations and crashed.
 if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
   detailed_route \
     -output_drc  $report_dir/eco_drc.rpt \
     -verbose 1
