@@ -121,8 +121,53 @@ no longer does (commit 9521e00). With nothing listed it then kept every
 wire, skipped the router, and ran through in 5:32 (worst flow hold slack
 +5.47 ps, as before).
 
-6 Not run or not met
+A second trial listed one delay cell (tests/cases/eco_one_hold.list) on
+this run's layout. Two nets lost their wires, and the router, routing every
+net from its guide over the wires that were kept, ended its first iteration
+with 2,694,221 violations and 1,613 connectivity breaks, then crashed:
+
+.. code-block:: text
+
+       Completing 100% with 2694221 violations.
+   Error: checkConnectivity break, net axi_awaddr[7]
+   bash: line 1: 18769 Segmentation fault      ... flow/eco.tcl
+   build/flow/eco/eco.odb: 18:35.56 elapsed, 40794036 KB peak
+
+The stage now removes every signal wire before its detailed route, so that
+the block is routed from the guides as in the route stage (commit fa8a741).
+A third trial, beside the sign-off run of section 6, was at 70% of the
+first iteration with 7,746 violations, as the route stage is, when the
+kernel's out-of-memory killer ended it (it had been given the highest OOM
+score, so that the sign-off run went on). A fourth trial, alone on the
+machine, routed clean in seven iterations (22,050, 2,289, 1,465, 40, 4, 4
+and 0 violations) and wrote its GDS:
+
+.. code-block:: text
+
+   worst slack min 4.86
+   build/flow/eco/eco.odb: 52:16.40 elapsed, 36125988 KB peak
+   build/flow/eco/eco.gds: 0:17.64 elapsed, 931032 KB peak
+
+The flow's worst hold slack went from +5.47 to +4.86 ps with the new
+routing, and setup stayed met. That layout was not signed off.
+
+6 Sign-off at commit fb7cd05
+============================
+
+The whole sign-off command ran again in the working checkout at commit
+fb7cd05, on run 06's layout, which is identical to this run's. There it
+compared the locked limits and the record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS btrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+7 Not run or not met
 ====================
 
 - The planned size stays open (signoff/pending, limits-planned-size).
 - Sign-off's DRC covered 87 of 435 windows, as the command draws them.
+- No ECO result has been signed off; none is needed, since the finished
+  layout is the signed one.

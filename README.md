@@ -30,7 +30,9 @@ included. Run 07 (runs/r07_clean_rebuild.rst) ran one `make signoff` in a
 fresh clone of commit 62efeb2 with an empty build folder. In 3 h 18 min it
 rebuilt the same layout (final.def identical byte for byte, the GDS
 identical in KLayout's comparison), passed every own check and gave SIGNOFF
-PASS again, with every sign-off figure equal to run 06's. The figures below
+PASS again, with every sign-off figure equal to run 06's. The whole
+command passed once more on that layout at commit fb7cd05, with the locked
+limits and the record compared. The figures below
 come from run 06 unless the table says otherwise. Run 06 fixed the three failures of run 05 (runs/r05_first_full_pass.rst):
 slew on a shared tie net, hold in shift mode on the converter inputs, and two
 late macro clocks. One item stays open: the locked planned size (see Open
@@ -90,14 +92,12 @@ stock blocks also break were not judged, as the sign-off command sets out.
   any port in shift mode. constraints/shift.sdc bounds each of them with
   set_max_delay and a written reason.
 - The ECO stage (`make eco`) is a scripted stage on the routed database.
-  Run 06 left nothing for it, and with flow/eco.list empty it ran through
-  on run 06's layout in 5.5 minutes, leaving every wire in place (commit
-  9521e00). Any change that removes wires makes its detailed route read
-  the guides of every net and route the whole block again: a trial that
-  replaced the 474 tie cells reached 38 GB in 7 minutes and was stopped.
-  An ECO therefore needs the machine to itself, as routing does. The ECO's
-  own detailed route has not yet run to the end (runs/r05_first_full_pass.rst,
-  section 5).
+  Run 06 left nothing for it, and with flow/eco.list empty it keeps every
+  wire and ran through in 5.5 minutes. Any change that removes wires
+  makes it route the whole block again from the guides. With one delay
+  cell (tests/cases/eco_one_hold.list) it routed clean in 52 minutes at
+  36 GB, with the flow's worst hold slack at +4.86 ps
+  (runs/r07_clean_rebuild.rst, section 5). That layout was not signed off.
 - Detailed routing needs about 35 GB, so a routing run needs the machine to
   itself.
 - `.ci/run` (`make ci`) took 19.5 minutes in a fresh clone of commit
