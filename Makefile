@@ -88,6 +88,7 @@ xstate-bad: xstate
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/picture.mk
 SCAN_NETLIST = $(SIGNED_NETLIST)
 include tb/scan/scan.mk
 

@@ -121,14 +121,6 @@ views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fa
        $(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_typ.spef $(VIEWS_DIR)/btrx_fast.spef \
        $(VIEWS_DIR)/btrx.gds
 
-# Picture of the signed-off layout, as committed in runs/
-$(FLOW_BUILD)/reports/final.png: $(SIGNED_ODB) flow/picture.tcl
-	$(ORFS_RUN) RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
-	    PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@)
-	convert $@ -resize 640x -colors 64 $(FLOW_BUILD)/reports/layout.png
-
-.PHONY: picture
-picture: $(FLOW_BUILD)/reports/final.png
 
 # ------------------------------------------------------------------------------
 # Own checks

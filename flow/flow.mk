@@ -11,7 +11,10 @@ FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/btrx/base
 # DFFHQx4 has no scan twin, and RVT cells serve only as port driver and tap.
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS gives 1_2_yosys.v and 1_2_yosys.sdc one ungrouped rule, so under a
+# parent's jobserver it runs synthesis once for each of them. Its make runs
+# serially for that reason.
+ORFS           = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_RESULTS   = $(FLOW_BUILD)/results/asap7/btrx/base
