@@ -126,18 +126,29 @@ views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fa
 # Own checks
 # ------------------------------------------------------------------------------
 # The clock report reads the final layout with the views' parasitics, one
-# session per corner and mode.
+# session per corner and mode. The func and shift sessions read ICG views
+# that pass the clock under case analysis, as sign-off's do. The two flow
+# sessions read the flow's own views and SDC, to show that the flow's timing
+# has a clock at every register.
+ICG_VIEWS_DIR = build/lib/icg
+ICG_VIEWS     = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(ICG_VIEWS_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(ICG_VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/icg_views.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/icg_views.py $< $@
+
 CLOCK_RUN = CLOCK_ODB=$(abspath $(SIGNED_ODB)) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
 
 .PHONY: clock-report
-clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fast.lib
+clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fast.lib $(ICG_VIEWS)
 	failed=0; \
-	for run in slow:func typ:func fast:func slow:shift typ:shift fast:shift; do \
+	for run in slow:func typ:func fast:func slow:shift typ:shift fast:shift slow:flow fast:flow; do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
+	  if [ $$mode = flow ]; then icg=; report=$(FLOW_BUILD)/reports/clocks_$${corner}_flow.rpt; \
+	  else icg=$(abspath $(ICG_VIEWS_DIR)); report=$(VIEWS_DIR)/btrx_clocks_$${corner}_$${mode}.rpt; fi; \
 	  $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$${corner}_$${mode} CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
-	      CLOCK_SPEF=$(VIEWS_DIR)/btrx_$$corner.spef CLOCK_SDC=constraints/$$mode.sdc || failed=1; \
-	  grep -E '^(PASS|FAIL|INFO)|^(slow|typ|fast) ' $(FLOW_LOGS)/clock_$${corner}_$${mode}.log \
-	      > $(VIEWS_DIR)/btrx_clocks_$${corner}_$${mode}.rpt || failed=1; \
+	      CLOCK_SPEF=$(VIEWS_DIR)/btrx_$$corner.spef CLOCK_SDC=constraints/$$mode.sdc CLOCK_ICG_DIR=$$icg || failed=1; \
+	  grep -E '^(PASS|FAIL|INFO)|^(slow|typ|fast) ' $(FLOW_LOGS)/clock_$${corner}_$${mode}.log > $$report || failed=1; \
 	done; \
 	exit $$failed
 
@@ -148,8 +159,8 @@ check-slvt: $(SIGNED_ODB)
 check-hold-buffers: $(SIGNED_ODB)
 	CHECK_ODB=$< $(OWN_CHECK) scripts/count_hold_buffers.tcl
 
-check-utilization: $(SIGNED_ODB)
-	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) $(OWN_CHECK) scripts/check_utilization.tcl
+check-utilization: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb
+	CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=$(FLOW_CONFIG) $(OWN_CHECK) scripts/check_utilization.tcl
 
 .PHONY: own-checks
 own-checks: clock-report check-slvt check-hold-buffers check-utilization
@@ -159,16 +170,22 @@ own-checks: clock-report check-slvt check-hold-buffers check-utilization
 BAD_LOG = $(FLOW_BUILD)/bad_checks.log
 
 .PHONY: own-checks-bad
-own-checks-bad: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib
+own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib $(ICG_VIEWS)
 	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_final.tcl
 	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/check_slvt.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL SLVT share' $(BAD_LOG)
 	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/count_hold_buffers.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL hold buffers: no macro' $(BAD_LOG)
-	! CHECK_ODB=$< CHECK_CONFIG=tests/cases/bad_utilization.mk $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
-	grep -q '^FAIL utilization' $(BAD_LOG)
+	! CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=tests/cases/bad_utilization.mk \
+	    $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
+	grep -q '^FAIL utilization: the flow plans 40%' $(BAD_LOG)
+	! CHECK_ODB=$< CHECK_SYNTH_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
+	grep -q '^FAIL floorplan utilization .*: over the target' $(BAD_LOG)
 	! $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_bad CLOCK_CORNER=slow CLOCK_MODE=func \
 	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_slow.spef CLOCK_SDC=tests/cases/bad_clocks.sdc > $(BAD_LOG) 2>&1
 	grep -q '^FAIL slow func clk_adc: insertion' $(BAD_LOG)
 	grep -q '^FAIL slow func: clock-pin slew' $(BAD_LOG)
+	! $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_bad_icg CLOCK_CORNER=fast CLOCK_MODE=shift \
+	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_fast.spef CLOCK_SDC=constraints/shift.sdc CLOCK_ICG_DIR= > $(BAD_LOG) 2>&1
+	grep -q '^FAIL fast shift: [0-9]* of [0-9]* register clock pins have no single propagated clock' $(BAD_LOG)
 	@echo "own-checks-bad: every check failed on its broken input"

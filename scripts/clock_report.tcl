@@ -3,7 +3,7 @@
 # ==============================================================================
 # One session per corner and mode, so that no generated clock mixes corners.
 # Environment: CLOCK_ODB, CLOCK_SPEF, CLOCK_CORNER (slow, typ or fast), CLOCK_MODE
-# (func or shift), CLOCK_SDC (the mode's SDC files) and the corner's
+# (func, shift or flow), CLOCK_SDC (the mode's SDC files), CLOCK_ICG_DIR and the corner's
 # <CORNER>_LIB_FILES from the flow settings.
 
 set failures 0
@@ -29,6 +29,26 @@ set corner    [require CLOCK_CORNER]
 set mode      [require CLOCK_MODE]
 set sdc_files [require CLOCK_SDC]
 set libraries [require [string toupper $corner]_LIB_FILES]
+
+# With test_mode or scan_en held at 1, the kit's ICG views pass no rising
+# edge in OpenSTA (see scripts/icg_views.py). CLOCK_ICG_DIR names the edited
+# copies of the sequential views, which replace the kit's. The flow's own
+# session (mode flow) holds no ICG input constant and reads the kit's.
+if {[info exists ::env(CLOCK_ICG_DIR)] && $::env(CLOCK_ICG_DIR) ne ""} {
+  set edited {}
+  foreach lib $libraries {
+    set tail [file tail $lib]
+    if {[string match asap7sc7p5t_SEQ_* $tail]} {
+      set lib [file join $::env(CLOCK_ICG_DIR) [regsub {\.gz$} $tail ""]]
+    }
+    lappend edited $lib
+  }
+  if {$edited eq $libraries} {
+    puts "FAIL clock report: no sequential view to replace from $::env(CLOCK_ICG_DIR)"
+    exit 1
+  }
+  set libraries $edited
+}
 foreach file [concat $odb_file $spef_file $sdc_files $libraries] {
   if {![file readable $file]} {
     puts "FAIL clock report: $file can't be read"
@@ -70,21 +90,19 @@ proc pin_clocks {pin} {
   return $names
 }
 
-set sinks  [dict create]
-set macros [dict create]
-set unclocked 0
+set sinks     [dict create]
+set macros    [dict create]
+set unclocked {}
+set judged_pins 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   if {[string match ICG* $master]} continue
+  incr judged_pins
   set clocks [pin_clocks $pin]
-  if {[llength $clocks] != 1} {
-    incr unclocked
-    continue
-  }
   set arrival [late_arrival $pin]
-  if {$arrival eq ""} {
-    incr unclocked
+  if {[llength $clocks] != 1 || $arrival eq ""} {
+    lappend unclocked [get_full_name $pin]
     continue
   }
   if {[string match fake* $master]} {
@@ -93,12 +111,14 @@ foreach pin [all_registers -clock_pins] {
     dict lappend sinks [lindex $clocks 0] [list $arrival [get_full_name $pin]]
   }
 }
-# In shift mode test_mode holds SE of the divider gates at 1, and OpenSTA then
-# passes no edge through them, so their registers have no arrival there.
-if {$unclocked && $judged} {
-  fail "$corner $mode: $unclocked register clock pins have no single propagated clock"
-} elseif {$unclocked} {
-  note "$corner $mode: $unclocked register clock pins have no single propagated clock and are left out"
+# Every flip-flop and macro clock pin, in every corner and mode
+if {$judged_pins == 0} {
+  fail "$corner $mode: no register clock pin found"
+} elseif {[llength $unclocked]} {
+  fail [format "%s %s: %d of %d register clock pins have no single propagated clock, first %s" \
+    $corner $mode [llength $unclocked] $judged_pins [lindex $unclocked 0]]
+} else {
+  pass [format "%s %s: all %d register clock pins have one propagated clock" $corner $mode $judged_pins]
 }
 
 # ------------------------------------------------------------------------------
@@ -294,6 +314,21 @@ if {$slew_limit eq ""} {
     fail "$text, $over pins over"
   } else {
     pass $text
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Paths asked for
+# ------------------------------------------------------------------------------
+# CLOCK_PATHS names endpoints whose worst hold path is printed in full.
+if {[info exists ::env(CLOCK_PATHS)]} {
+  foreach name $::env(CLOCK_PATHS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "$corner $mode: no pin $name to report"
+      continue
+    }
+    report_checks -path_delay min -to $pin -format full_clock_expanded -digits 1
   }
 }
 
