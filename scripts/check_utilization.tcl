@@ -1,30 +1,50 @@
 # ==============================================================================
 # check_utilization.tcl : utilization of the L-shaped core
 # ==============================================================================
-# Environment: CHECK_ODB and CHECK_CONFIG (flow settings with CORE_UTIL_MAX).
-# Standard cells, taps and macros count, fillers and decaps don't.
+# Environment: CHECK_ODB (final layout), CHECK_SYNTH_ODB (the netlist that the
+# floorplan was sized from) and CHECK_CONFIG (flow settings).
 
-foreach name {CHECK_ODB CHECK_CONFIG} {
+foreach name {CHECK_ODB CHECK_SYNTH_ODB CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "FAIL utilization: no readable file in $name"
     exit 1
   }
 }
 
-set limit ""
+# Settings
+set settings [dict create]
 set file [open $::env(CHECK_CONFIG)]
 foreach line [split [read $file] "\n"] {
-  regexp {^\s*(?:export\s+)?CORE_UTIL_MAX\s*[:?]?=\s*([0-9.]+)} $line -> limit
+  if {[regexp {^\s*(?:export\s+)?(CORE_UTIL_PLAN|OUTLINE_GRID|CORE_MARGIN)\s*[:?]?=\s*([0-9.]+)} $line -> name value]} {
+    dict set settings $name $value
+  }
 }
 close $file
-if {$limit eq ""} {
-  puts "FAIL utilization: $::env(CHECK_CONFIG) gives no CORE_UTIL_MAX"
+foreach name {CORE_UTIL_PLAN OUTLINE_GRID CORE_MARGIN} {
+  if {![dict exists $settings $name]} {
+    puts "FAIL utilization: $::env(CHECK_CONFIG) gives no $name"
+    exit 1
+  }
+}
+set target [dict get $settings CORE_UTIL_PLAN]
+set grid   [dict get $settings OUTLINE_GRID]
+set margin [dict get $settings CORE_MARGIN]
+
+# The specification's starting utilization
+set specified 54
+if {$target != $specified} {
+  puts "FAIL utilization: the flow plans ${target}% where the specification starts at ${specified}%"
   exit 1
 }
 
+# Core of the final layout
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+proc area_of {master dbu} {
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
 
 # Core area from its polygon, which repeats its first vertex at the end
 set vertices [[$block getCoreAreaPolygon] getPoints]
@@ -49,19 +69,52 @@ if {$core > 0.8 * $bounding} {
   exit 1
 }
 
-set used 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
-  set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  incr cells
+# Same L, one outline grid step narrower
+set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+proc core_area {width margin} {
+  return [expr {($width - 2 * $margin) * ($width / 2.0 - 2 * $margin) - $width * $width / 8.0}]
 }
-set utilization [expr {100.0 * $used / $core}]
-set text [format "utilization %.1f%% of the L-shaped core (%.0f of %.0f um2, %d instances, limit %s%%)" \
-  $utilization $used $core $cells $limit]
-if {$utilization > $limit} {
-  puts "FAIL $text"
+if {abs([core_area $width $margin] - $core) > 0.01 * $core} {
+  puts [format "FAIL utilization: the core (%.1f um2) is not the L of a %.2f um die" $core $width]
+  exit 1
+}
+set narrower [core_area [expr {$width - $grid}] $margin]
+
+# Floorplan: synthesized cells and macros
+set synthesis [odb::dbDatabase_create]
+odb::read_db $synthesis $::env(CHECK_SYNTH_ODB)
+set cells  0.0
+set macros 0.0
+foreach inst [[[$synthesis getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + [area_of $master $dbu]}]
+  } else {
+    set cells [expr {$cells + [area_of $master $dbu]}]
+  }
+}
+set planned [expr {100.0 * ($cells + $macros) / $core}]
+set tighter [expr {100.0 * ($cells + $macros) / $narrower}]
+set text [format "floorplan utilization %.1f%% of the L-shaped core at W %.2f um (cells %.0f + macros %.0f of %.0f um2), %.1f%% one grid step narrower, target %s%%" \
+  $planned $width $cells $macros $core $tighter $target]
+if {$planned > $target} {
+  puts "FAIL $text: over the target"
+  exit 1
+}
+if {$tighter <= $target} {
+  puts "FAIL $text: a narrower outline meets the target"
   exit 1
 }
 puts "PASS $text"
+
+# Final: standard cells, taps, tree and macros; fillers and decaps left out
+set used 0.0
+set instances 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  set used [expr {$used + [area_of $master $dbu]}]
+  incr instances
+}
+puts [format "INFO final utilization %.1f%% of the L-shaped core (%.0f of %.0f um2, %d instances)" \
+  [expr {100.0 * $used / $core}] $used $core $instances]

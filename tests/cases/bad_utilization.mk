@@ -1,4 +1,6 @@
 # ==============================================================================
-# bad_utilization.mk : a utilization limit that the final layout breaks
+# bad_utilization.mk : a planned utilization the floorplan breaks
 # ==============================================================================
-export CORE_UTIL_MAX     = 40
+export CORE_UTIL_PLAN    = 40
+export OUTLINE_GRID      = 1.08
+export CORE_MARGIN       = 0.54
