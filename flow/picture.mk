@@ -10,3 +10,17 @@ $(FLOW_BUILD)/reports/final.png: $(SIGNED_ODB) flow/picture.tcl
 
 .PHONY: picture
 picture: $(FLOW_BUILD)/reports/final.png
+
+# Floorplan of the placed block without wires: cells as a density tint,
+# macros by unit and the pins of each interface. FLOORPLAN_ODB may name the
+# signed-off database instead, whose wires and fillers are left out too.
+FLOORPLAN_ODB ?= $(FLOW_BUILD)/place.odb
+FLOORPLAN_MVG  = $(FLOW_BUILD)/reports/floorplan.mvg
+
+runs/floorplan.png: $(FLOORPLAN_ODB) flow/floorplan_picture.tcl
+	mkdir -p $(dir $(FLOORPLAN_MVG))
+	PICTURE_ODB=$(abspath $<) PICTURE_MVG=$(abspath $(FLOORPLAN_MVG)) \
+	    openroad -no_init -no_splash -threads 1 -exit flow/floorplan_picture.tcl
+	convert MVG:$(FLOORPLAN_MVG) +dither -colors 64 PNG8:$@
+
+picture: runs/floorplan.png
