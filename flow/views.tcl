@@ -53,9 +53,6 @@ write_timing_model -library_name btrx_$corner -cell_name btrx $views/btrx_$corne
 # The abstract obstructs every layer that the block uses. The kit's
 # technology LEF has no OVERLAP layer, so the notch is kept out of the
 # obstructions instead: each one is cut to the two rectangles of the L.
-# write_abstract_lef also covers the block's own pins, which a top router
-# then cannot reach (DRT-0073), so every pin shape, grown by one pitch of its
-# layer, is cut out of the obstruction on that layer.
 proc clip {box part} {
   lassign $box x0 y0 x1 y1
   lassign $part u0 v0 u1 v1
@@ -65,44 +62,11 @@ proc clip {box part} {
   return [list $clipped]
 }
 
-# A rectangle less a set of holes, as vertical strips between hole edges
-proc subtract {box holes} {
-  lassign $box x0 y0 x1 y1
-  set inside {}
-  set edges [list $x0 $x1]
-  foreach hole $holes {
-    if {[clip $hole $box] eq {}} continue
-    lassign [lindex [clip $hole $box] 0] u0 v0 u1 v1
-    lappend inside [list $u0 $v0 $u1 $v1]
-    lappend edges $u0 $u1
-  }
-  if {![llength $inside]} { return [list $box] }
-  set edges [lsort -real -unique $edges]
-
-  set pieces {}
-  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-    set covered {}
-    foreach hole $inside {
-      lassign $hole u0 v0 u1 v1
-      if {$u0 <= $left && $u1 >= $right} { lappend covered [list $v0 $v1] }
-    }
-    set bottom $y0
-    foreach span [lsort -real -index 0 $covered] {
-      lassign $span v0 v1
-      if {$v0 > $bottom} { lappend pieces [list $left $bottom $right $v0] }
-      set bottom [expr {max($bottom, $v1)}]
-    }
-    if {$bottom < $y1} { lappend pieces [list $left $bottom $right $y1] }
-  }
-  return $pieces
-}
-
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/btrx.lef
   write_verilog $views/btrx.v
 
   set dbu  [$block getDbUnitsPerMicron]
-  set tech [[ord::get_db] getTech]
   set die  [$block getDieArea]
   set width  [expr {[$die dx] / double($dbu)}]
   set height [expr {[$die dy] / double($dbu)}]
@@ -111,40 +75,17 @@ if {$corner eq "slow"} {
   set file [open $views/btrx.lef]
   set lines [split [read $file] "\n"]
   close $file
-
-  # Pin shapes by layer, grown by the layer's pitch
-  set holes [dict create]
-  set in_pin 0
-  foreach line $lines {
-    if {[regexp {^\s*PIN\s} $line]} { set in_pin 1 }
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_pin 0 }
-    if {!$in_pin} continue
-    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      set pitch [expr {[[$tech findLayer $layer] getPitch] / double($dbu)}]
-    }
-    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
-      dict lappend holes $layer [list [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]
-    }
-  }
-
   set output {}
   set in_obstruction 0
   set cut 0
-  set pieces_written 0
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
     if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
-    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      set layer_holes [expr {[dict exists $holes $layer] ? [dict get $holes $layer] : {}}]
-    }
     if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
       set pieces {}
-      foreach part $parts {
-        foreach clipped [clip [list $x0 $y0 $x1 $y1] $part] { lappend pieces {*}[subtract $clipped $layer_holes] }
-      }
+      foreach part $parts { lappend pieces {*}[clip [list $x0 $y0 $x1 $y1] $part] }
       if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x0 $y0 $x1 $y1]} { incr cut }
       foreach piece $pieces { lappend output [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$piece] }
-      incr pieces_written [llength $pieces]
       continue
     }
     lappend output $line
@@ -152,5 +93,5 @@ if {$corner eq "slow"} {
   set file [open $views/btrx.lef w]
   puts -nonewline $file [join $output "\n"]
   close $file
-  puts "Abstract: $cut obstructions cut to the L outline and around [dict size $holes] layers of pins, $pieces_written rectangles"
+  puts "Abstract: $cut obstructions cut to the L outline"
 }
