@@ -89,6 +89,7 @@ xstate-bad: xstate
 include flow/flow.mk
 include flow/backend.mk
 include flow/picture.mk
+include flow/readback.mk
 SCAN_NETLIST = $(SIGNED_NETLIST)
 include tb/scan/scan.mk
 
