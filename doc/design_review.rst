@@ -77,3 +77,33 @@ R2-4    moderate  two overlapping retunes shared one counter and   each retune h
                   saved one channel's weights into another's       a channel whose tag never reached lms is neither     weights read back
                                                                    saved nor loaded (spec 6.3, 6.4)
 ======  ========  ===============================================  ===================================================  ==============================================
+
+4 Reading of the closing run
+============================
+
+A reading of the README, runs/, constraints/, flow/ and scripts/ after run
+07 raised the cases below. Each was first shown on the layout of runs 06 and
+07 before it was fixed. None of them called for a new layout run, since the
+flow's own timing already had a clock at every register (C-1).
+
+======  ========  ===============================================  ===================================================  ==============================================
+Id      Severity  Failing case                                     Fix                                                  Covered by
+======  ========  ===============================================  ===================================================  ==============================================
+C-1     moderate  the shift-mode clock report left out 4,211 of    the report reads ICG views without that condition,   make clock-report in every corner and mode,
+                  5,383 register clock pins: with SE held at 1,    as sign-off's own copies are; every register clock   failing on the kit's views in shift mode;
+                  the ICG's conditional CLK to GCLK fall arc is    pin is judged in every corner and mode, and two      run 09
+                  enabled and OpenSTA drops the unconditional arc  sessions with the flow's views and SDC show all
+                  that carries the rising edge                     5,383 clocked there too
+C-2     minor     the utilization check held the layout to 66%,    the floorplan's cells and macros are held to 54%     make check-utilization, failing on a 40% plan
+                  a figure of its own                              of the L-shaped core within one outline step, and    and on a larger netlist; run 09
+                                                                   the final utilization is reported beside it
+C-3     minor     the worst hold at the fast corner, +5.5 ps in    the path's breakdown is recorded; no layout run was  run 09, section 3
+                  both modes, is into a weight macro whose timing  made for it
+                  rests on its typical-only view
+C-4     minor     CI took 2,558 s against the 20-minute aim        ORFS's make runs serially, since its ungrouped rule  CI run in a fresh clone, run 09
+                                                                   for the netlist and its SDC synthesized the design
+                                                                   twice under CI's jobserver
+C-5     minor     the README's routed picture hides the macro      ``make picture`` also draws the placed floorplan     runs/floorplan.png
+                  rows, the regions and the pin edges              with the macros by unit and the pin edges by
+                                                                   interface
+======  ========  ===============================================  ===================================================  ==============================================

@@ -255,7 +255,15 @@ The table gives each unit with its clock, its rate and the macros it owns.
 The channel filter has ``CF_MACS`` slices of eight taps. CF_MACS is 4, which
 gives 32 taps and 17 macros. It was set after the first synthesis, which gave
 about 115,000 cells with five slices, so that the instance count comes nearest
-the planned 50,000 (runs/, first synthesis).
+the statement's estimate of 50,000 (runs/, first synthesis).
+
+The planned size of the block is 110,000 cells and 17 macros, from the first
+synthesis at CF_MACS = 4 (110,049 cells). The statement of work estimated
+about 50,000 instances and 19 macros, which is the macro count at CF_MACS = 5.
+Each slice costs about 6,600 cells, so no setting of CF_MACS comes near the
+estimate. The arithmetic widths of section 4 (23-bit histories, 18-bit
+coefficients, 16-bit complex weights with a full-precision update) set the
+rest of the size.
 
 4.2 Number formats
 ------------------
