@@ -1,0 +1,524 @@
+.. ===========================================================================
+.. integration.rst  PHONOLITE-BTRX placement, connection and timing in a chip
+.. ===========================================================================
+
+================================
+PHONOLITE-BTRX Integration Notes
+================================
+
+btrx is the Bluetooth EDR channel-extraction receiver of the combo chip, one
+flat ASAP7 block with 17 SRAM macros. It is handed over as the routed layout
+of run 06 (Run 06: Synthesis to GDS with the Run 05 Fixes) and its views in
+build/views/. Sign-off figures below come from the whole sign-off command on
+that layout at commit fb7cd05 (Run 07: Clean Rebuild and Sign-off, section 6),
+whose figures equal those recorded for run 06. Clock figures come from
+``make clock-report`` on the same layout (run 06 record, section 3). Every
+figure that rests on the macros' typical-only views is an estimate.
+
+1 Outline and pins
+==================
+
+1.1 Outline
+-----------
+
+The block is a 282.96 x 141.48 um rectangle with its northeast quarter (141.48
+x 70.74 um, x above 141.48 um and y above 70.74 um) left out, so it is
+L-shaped with an area of 30,024.9 um2. The core is the L inset by 0.54 um on
+every side (29,568 um2). The notch belongs to the chip and is free at every
+layer. The converter pins face into it from its west side, with clk_adc at
+their south end beside the inside corner. The flow's floorplan stage builds
+the outline as a six-vertex die polygon, and the Block Specification, section
+7, gives its derivation and the regions inside.
+
+1.2 Pins
+--------
+
+Every signal pin is a 0.024 x 0.192 um shape on the die edge. The table gives
+each interface as read from build/views/btrx.lef, with coordinates from the
+lower left corner of the bounding box.
+
+===============  ==========================  =====  =====  ===========================================
+Interface        Edge                        Layer  Pins   Span along the edge (um)
+===============  ==========================  =====  =====  ===========================================
+Converter        notch, east-facing          M4     27     y 73.0 to 139.2 at x 141.48, from the south
+                                                           clk_adc, rst_adc_n, adc_valid, adc_i, adc_q
+Hop and modem    west                        M4     43     y 72.5 to 139.7, from the south mdm_i,
+                                                           mdm_q, mdm_valid, rst_bt_n, clk_bt,
+                                                           hop_strobe, hop_channel
+AXI4-Lite        south                       M5     108    x 72.4 to 210.6, write channels, rst_cfg_n,
+                                                           clk_cfg, read channels
+Test             south                       M5     18     x 215.1 to 280.1, test_mode, scan_en,
+                                                           scan_in, scan_out
+Supply           M9 straps (section 2.2)     M9     2      26 VDD and 26 VSS shapes
+===============  ==========================  =====  =====  ===========================================
+
+The 196 signal pins and their functions are given in the Interface
+Specification, section 1.
+
+1.3 Abstract
+------------
+
+build/views/btrx.lef declares the block as CLASS BLOCK with SIZE 282.96 BY
+141.48, which is the bounding box. The kit's technology LEF has no OVERLAP
+layer, so the L is carried by the obstructions alone. Every layer from the
+implant, well, Gate and Active layers through M1 to M9 and Pad is obstructed
+by the same two rectangles, (0, 0) to (282.96, 70.74) and (0, 70.74) to
+(141.48, 141.48). The notch has no obstruction on any layer. The obstructions
+also cover the block's own pin shapes. Every signal pin lies on the outline,
+and OpenROAD's pin access reached each of them from outside the block
+through the obstructions (run 08). A trial abstract with the pins cut out of
+the obstructions lost the access point of adc_i[0], so none are cut. A
+placer that keeps other instances out of the whole SIZE rectangle will not
+use the notch.
+
+2 Routing and power
+===================
+
+2.1 Layers
+----------
+
+Signals are routed on M1 to M7, and the locked limits make M7 the top signal
+layer. Sign-off found no net above M7 and no routing violation. M8 and M9
+carry only the power mesh. The top routes nothing over the L on any layer,
+since the abstract obstructs all of them, and it may use the notch freely.
+The table gives the use of each layer and the signal wire on it (sign-off,
+492,043 um and 1,073,351 vias in all).
+
+=====  ===============================================================  ==================
+Layer  Use in the block                                                 Signal wire (um)
+=====  ===============================================================  ==================
+M1     cell pins, standard-cell rails                                   0
+M2     standard-cell rails, signals                                     130,864
+M3     signals                                                          193,252
+M4     signals, signal pins, macro pins                                 109,955
+M5     signals, AXI and test pins, macro grid straps                    29,167
+M6     signals, macro grid straps                                       26,144
+M7     signals, power straps 0.544 um wide, 5.4 um pitch a supply       2,661
+M8     power straps, horizontal, 1.6 um wide, 10.8 um pitch a supply    0
+M9     power straps, vertical, 1.6 um wide, 10.8 um pitch a supply      0
+=====  ===============================================================  ==================
+
+2.2 Power grid
+--------------
+
+The mesh is built by the flow's power grid stage. Each supply has its M8 and
+M9 straps at a 10.8 um pitch, with 3.8 um between a VSS strap and the next
+VDD strap. The M1 and M2 rails reach the M7 straps through via stacks, and
+each macro has a grid on M5 and M6 to its M4 supply pins. The block's only
+supply pins are its 26 VDD and 26 VSS M9 straps. Their left edges are at
+x = 7.84 + 10.8 k um for VDD and x = 2.44 + 10.8 k um for VSS (k = 0 to 25).
+The 13 straps of each supply west of x = 141.48 um run from y = 0.531 to
+140.949 um, and the 13 east of it from y = 0.531 to 69.74 um, below the
+notch. The top connects its grid to these straps. No top-level run has
+connected to them yet.
+
+2.3 Static IR drop
+------------------
+
+Sign-off solved the static drop of each rail at 0.7 V with the power of the
+workload run (section 2.4). It took every point of the 26 M9 pin shapes of
+the rail as an ideal source and used no package or bump model. The macros
+draw what their typical views give plus 1.5 mW each, as the locked limits
+set (Block Specification, section 8), so the figures are estimates. The table
+gives the result against the 3% limit.
+
+======  ===========  ==============  ===============================  ================================
+Rail    Worst drop   Share of 0.7 V  Worst point                      Left for the chip of 3%
+======  ===========  ==============  ===============================  ================================
+VDD     9.13 mV      1.30%           slice 2 history macro of chf,    1.70% (11.9 mV)
+                                     (242.7, 61.9) um
+VSS     7.48 mV      1.07%           slice 3 history macro of chf,    1.93% (13.5 mV)
+                                     (279.4, 61.2) um
+======  ===========  ==============  ===============================  ================================
+
+In the chip the 3% limit is shared between the chip's grid and the block's.
+The block uses 1.30% on VDD and 1.07% on VSS with its straps held ideal, so
+the chip's own drop, from its supply to every point of every M9 strap at the
+block's workload current (about 85 mA), must stay within 1.70% on VDD and
+1.93% on VSS. A top that feeds the straps only at their ends adds the drop
+along them, which sign-off did not include. Both worst points lie at the
+channel-filter macros just south of the notch, near the ends of the east
+straps.
+
+2.4 Power
+---------
+
+The sign-off power is 59.57 mW, an estimate. It was computed at the typical
+corner (0.7 V, 25 C) in func mode with the typical SPEF and the activity of
+the bench run ``+test=workload`` (56.3 us, the workload case of two channels
+each with a Wi-Fi blocker beside it, Verification Plan, section 3), at the
+nominal clock periods. The activity comes from a run without cell delays, so
+glitch power is left out. The table splits the figure.
+
+===============================  ==========
+Part                             Power (mW)
+===============================  ==========
+macros, from typical views       20.2
+macros, 1.5 mW each (limits)     25.5
+combinational cells              7.4
+sequential cells                 3.8
+clock network                    2.7
+total, leakage 2.4 of it         59.57
+===============================  ==========
+
+3 Clocks
+========
+
+3.1 Clock ports
+---------------
+
+The block has three clock ports. The table gives them with the setup and
+hold uncertainty that sign-off applied. clk_cfg runs at half the clk_adc
+frequency but is treated as asynchronous, so it may come from any source.
+
+=========  ===========  ============  =========================  ============================  ==================
+Clock      Frequency    Period (ps)   Source                     Relationship                  Uncertainty (ps)
+=========  ===========  ============  =========================  ============================  ==================
+clk_adc    1,062.5 MHz  941.176       Wi-Fi converter clock      adc_* sampled on it           setup 30.0, hold 8
+clk_cfg    531.25 MHz   1,882.353     AXI4-Lite fabric clock     asynchronous to the others    setup 56.5, hold 8
+clk_bt     128 MHz      7,812.5       modem clock                asynchronous to the others    setup 234.4, hold 8
+=========  ===========  ============  =========================  ============================  ==================
+
+The SDC gives every clock a 50% duty cycle at its port.
+
+3.2 Divided clocks
+------------------
+
+clk_d2 (531.25 MHz) and clk_d4 (265.625 MHz) are made inside from clk_adc by
+two clock gates at the clock root, u_clkgen.u_gate_d2.u_icg and
+u_clkgen.u_gate_d4.u_icg, enabled from a two-bit phase counter (Block
+Specification, section 2.2). They are declared as generated clocks with the
+edges {1 2 5} and {1 2 9} of clk_adc and are timed with clk_adc as one
+synchronous system. Each divided clock is high for exactly the high phase of
+clk_adc (470.6 ps), so duty-cycle error at the clk_adc port reaches every
+divided register. The worst minimum pulse width slack in func at the slow
+corner is +405.3 ps. The divided clocks keep running while rst_adc_n is
+asserted, and in shift mode test_mode opens both gates.
+
+3.3 Insertion delay
+-------------------
+
+The table gives the insertion delay from each clock port to the clock pins
+of the registers it reaches, in func mode, for balancing at the top. The
+figures are late arrivals with the 5% derate, from the slow, typical and fast
+clock reports (build/views/btrx_clocks_{slow,typ,fast}_func.rpt). Macro clock
+pins are listed apart from the flip-flops.
+
+=========  ================  ======  ================  ================  ================
+Port       Sinks             Count   Slow (ps)         Typical (ps)      Fast (ps)
+=========  ================  ======  ================  ================  ================
+clk_adc    clk_adc flops     982     280.9 to 303.9    201.5 to 223.9    157.6 to 180.2
+clk_adc    clk_d2 flops      278     326.5 to 331.6    237.0 to 242.0    187.0 to 192.3
+clk_adc    clk_d4 flops      3,916   280.8 to 347.2    204.3 to 265.2    162.7 to 221.7
+clk_adc    clk_d4 macros     17      291.7 to 351.5    213.3 to 260.4    170.3 to 211.4
+clk_cfg    clk_cfg flops     108     100.2 to 103.7    70.5 to 74.0      54.1 to 57.8
+clk_bt     clk_bt flops      82      153.7 to 161.0    109.1 to 117.3    85.1 to 93.9
+=========  ================  ======  ================  ================  ================
+
+In shift mode clk_adc clocks the clk_d2 and clk_d4 registers and the macros
+through the opened divider gates. The table gives its insertion delay there
+from the shift-mode clock reports
+(build/views/btrx_clocks_{slow,typ,fast}_shift.rpt). clk_cfg and clk_bt are
+the same as in func mode.
+
+=========  ==============================  ======  ================  ================  ================
+Port       Sinks                           Count   Slow (ps)         Typical (ps)      Fast (ps)
+=========  ==============================  ======  ================  ================  ================
+clk_adc    clk_adc, clk_d2, clk_d4 flops   5,176   280.8 to 347.2    201.5 to 265.2    157.6 to 221.7
+clk_adc    macros                          17      291.7 to 351.5    213.3 to 260.4    170.3 to 211.4
+=========  ==============================  ======  ================  ================  ================
+
+3.4 Clock arrival at the ports
+------------------------------
+
+Each clock is defined at its port with no source latency, so the block's
+timing starts at an ideal edge on the port and its own tree is propagated
+from there. The port budgets of section 5 are counted from the mean clock
+arrival at the block's registers, not from the port. The SDC takes as the
+reference of each budget the register clock pin nearest that mean. The
+budgets hold as stated when the top clocks the registers that drive or
+capture a port at the port's arrival plus the mean below, and any difference
+comes out of the budget. Sign-off takes the mean midway between early and
+late arrival, so it lies below the late spans of section 3.3. The table
+gives the means in func mode and how far the registers behind the ports lie
+from them at the slow corner.
+
+=========  ===============================  ===============  ==========================
+Clock      Mean arrival, SS / TT / FF (ps)  Port registers   Farthest from mean, SS
+=========  ===============================  ===============  ==========================
+clk_adc    270.2 / 196.1 / 155.5            25               8.1 ps (limit 47.1)
+clk_d2     307.2 / 223.8 / 177.5            none             -
+clk_d4     286.7 / 212.9 / 173.3            none             -
+clk_cfg    93.7 / 66.7 / 51.9               78               1.7 ps (limit 94.1)
+clk_bt     146.3 / 105.5 / 83.4             51               3.2 ps (limit 390.6)
+=========  ===============================  ===============  ==========================
+
+In shift mode, where clk_adc clocks the clk_d2 and clk_d4 registers too,
+sign-off measured the clk_adc mean at 284.7 / 210.3 / 170.1 ps, and clk_cfg
+and clk_bt as in func.
+
+4 Resets
+========
+
+The three resets are active low and asynchronous, and each domain has its
+own synchronizer with asynchronous assertion and synchronous release. The
+chip needs no synchronizer of its own. The table gives the figures of the
+Block Specification, sections 3.2 to 3.4.
+
+===========  ====================  ===================================  =================================================
+Reset        Minimum pulse         Domain out of reset                  Reset of this domain alone
+===========  ====================  ===================================  =================================================
+rst_adc_n    4 clk_adc (3.76 ns)   clk_adc logic from E68, clk_d4       datapath, retune core, register file and FIFO
+                                   logic from E76, with E1 the first    write side reset, no channel loaded, SRAM
+                                   clk_adc edge with rst_adc_n high     contents kept, hop strobes ignored, no words
+                                                                        to the modem, clk_d4 register accesses ended
+                                                                        with SLVERR
+rst_bt_n     4 clk_bt (31.25 ns)   16 clk_bt cycles after release       hop slots and FIFO read side reset, mdm_valid
+                                                                        low, FIFO emptied and outputs dropped by the
+                                                                        clk_d4 side until the read side has restarted
+rst_cfg_n    4 clk_cfg (7.53 ns)   32 clk_cfg cycles after release      AXI slave idle, any access in flight abandoned
+                                                                        without a response, ready and valid outputs
+                                                                        low from the assertion on
+===========  ====================  ===================================  =================================================
+
+All three clocks must run while any reset is asserted. The resets may be
+asserted and released in any order and at any time relative to each other, and
+a lone reset neither invents nor drops a retune, nor makes the FIFO send a
+stale or repeated word (Block Specification, section 3.3). Software must wait
+until STATUS.CORE_RESET reads 0 before it accesses a clk_d4 register, since
+such an access ends with SLVERR while the clk_d4 side is in reset (Interface
+Specification, section 4.6). After rst_adc_n the RUN bit is 0.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The locked limits give a budget outside the block to each functional
+interface in func mode, set as both the minimum and the maximum delay. Every
+port, clocks and resets included, is driven by BUFx2_ASAP7_75t_R and loaded
+with 4 fF. The table gives the budgets of constraints/func.sdc.
+
+==============================  ===========  ================  =================
+Ports                           Clock        Input (outside)   Output (outside)
+==============================  ===========  ================  =================
+adc_i, adc_q, adc_valid         clk_adc      425 ps            -
+hop_strobe, hop_channel         clk_bt       3.5 ns            -
+mdm_valid, mdm_i, mdm_q         clk_bt       -                 3.9 ns
+axi_* inputs and outputs        clk_cfg      850 ps            850 ps
+==============================  ===========  ================  =================
+
+constraints/shift.sdc sets a delay of 0 on every functional port from that
+mode's mean arrival, so hold at each port was also checked with no delay
+outside the block, and it passed in both modes. The written SDC of the views
+names the reference pins: ``u_mixer.angle[26]$_SDFF_PP0_/CLK`` for clk_adc,
+``u_axi_regs.req_index[4]$_SDFFCE_PP0P_/CLK`` for clk_cfg and
+``u_retune.u_capture.slot_channel[11]$_SDFFE_PP0P_/CLK`` for clk_bt. The
+resets, scan_in and scan_out have no budget and are bounded by the exceptions
+of section 5.3. test_mode and scan_en are held constant in each mode.
+
+5.2 Constraint files
+--------------------
+
+Each mode has its own SDC in constraints/. Both source the sign-off
+command's helper for the mean clock arrival. build/views/btrx_func.sdc and
+btrx_shift.sdc are the same SDCs as read on the finished layout, with the
+reference pins resolved, for use at the top. The table lists the files.
+
+===========  ===========  =========  =======  ======================================================
+File         Mode         test_mode  scan_en  Use
+===========  ===========  =========  =======  ======================================================
+func.sdc     func         0          0        functional sign-off, the timing model
+shift.sdc    shift        1          1        scan shift sign-off at 100 MHz on all three clocks
+flow.sdc     none         free       free     the flow's own, func.sdc with both test inputs free,
+                                              so that placement and repair see the scan paths
+===========  ===========  =========  =======  ======================================================
+
+5.3 Exceptions
+--------------
+
+The block uses no multicycle path. Every exception carries a written reason
+in its SDC, and sign-off found each one matching paths. The table summarizes
+them.
+
+=====  =================================  ==================  ========  ===============================================
+Mode   Paths                              Maximum delay       Hold      Reason
+=====  =================================  ==================  ========  ===============================================
+func   clk_bt to and from clk_d4          3,764.706 ps, no    not       asynchronous pair behind two-stage
+                                          clock latency       checked   synchronizers, bounded to one clk_d4 period so
+                                                                        that every Gray-pointer bit and held word lands
+                                                                        within one cycle of the faster side
+func   clk_cfg to and from clk_d4         1,882.353 ps, no    not       register request, acknowledge and reset
+                                          clock latency       checked   notices behind synchronizers, one clk_cfg
+                                                                        period
+func   from rst_adc_n, rst_cfg_n,         941.176, 1,882.353  not       asynchronous assertion, release bounded to one
+       rst_bt_n                           and 7,812.5 ps      checked   period of the domain's clock like a crossing
+func   from scan_in, to scan_out          10 ns               checked   no functional data and no budget in func, one
+                                                                        shift cycle
+shift  from scan_in, to scan_out          7 ns                checked   the tester and the chip's scan routing take
+                                                                        3 ns of the 10 ns cycle on each side
+shift  functional inputs and outputs      10 ns               checked   nothing used in shift and no budget there
+shift  clk_bt and clk_cfg to and from     10 ns, no clock     not       functional crossings whose captured values are
+       clk_adc                            latency             checked   not observed in shift
+shift  from the three resets              10 ns, no clock     not       asynchronous assertion, release within one
+                                          latency             checked   shift cycle
+=====  =================================  ==================  ========  ===============================================
+
+6 Timing model
+==============
+
+The timing model is one Liberty file for each corner, written by the flow's
+views stage in a session of its own from the finished layout. Each session
+extracts that corner's SPEF and reads constraints/func.sdc with its
+set_driving_cell lines removed (build/views/func_model_<corner>.sdc), so that
+no driver is counted into the arcs and the top applies its own. There is no
+shift-mode model. The table lists the files.
+
+==============  ========  ==============  ===============================================
+File            Corner    Conditions      Written from
+==============  ========  ==============  ===============================================
+btrx_slow.lib   slow      0.63 V, 100 C   func_model_slow.sdc, btrx_slow.spef
+btrx_typ.lib    typical   0.70 V, 25 C    func_model_typ.sdc, btrx_typ.spef
+btrx_fast.lib   fast      0.77 V, 0 C     func_model_fast.sdc, btrx_fast.spef
+==============  ========  ==============  ===============================================
+
+The arcs are referenced to the clock ports, and times are in ps. The table
+gives what each port carries, which is the same in all three files.
+
+===========================================  ===============================================================
+Ports                                        Arcs
+===========================================  ===============================================================
+clk_adc, clk_cfg, clk_bt                     minimum and maximum clock tree path
+adc_i, adc_q, adc_valid                      setup and hold to clk_adc
+hop_strobe, hop_channel                      setup and hold to clk_bt
+axi_* inputs                                 setup and hold to clk_cfg, none on the unread axi_awaddr[1:0]
+                                             and axi_araddr[1:0]
+rst_adc_n, rst_cfg_n, rst_bt_n               setup to their own clock, no hold
+mdm_valid, mdm_i, mdm_q                      clock to output from clk_bt
+axi_* outputs                                clock to output from clk_cfg
+axi_awready, axi_wready, axi_bvalid,         also combinational from rst_cfg_n, the gating of the
+axi_arready, axi_rvalid                      Block Specification, section 3.3
+scan_in[4], scan_in[6], scan_in[7]           setup and hold to clk_adc, clk_cfg and clk_bt
+scan_out[3], scan_out[6], scan_out[7]        clock to output from clk_adc, clk_cfg and clk_bt
+other scan_in and scan_out bits              none, as their chains begin or end at a clk_d2 or clk_d4
+                                             register
+test_mode, scan_en                           none, held at 0
+===========================================  ===============================================================
+
+Every arc that passes through a macro rests on the macros' typical-only
+views, which stand in for every corner with a 10% derate, so it is an
+estimate.
+
+7 Test
+======
+
+The block has eight scan chains of SDFH flip-flops, stitched by location at
+global placement. In shift mode all three clock ports run at 100 MHz from
+the tester, unrelated to each other, and no chain crosses between them.
+test_mode opens both divider gates, so the clk_d2 and clk_d4 registers shift
+on clk_adc, and holds every reset synchronizer output released. scan_en
+selects the scan input of every flip-flop. The 38 synchronizer stages have
+scan input and enable tied low and are in no chain. SDFH has only an inverted
+output, so a chain of odd length delivers its input inverted. The table gives
+the 5,305 chained flip-flops of the final netlist as ``make scan-shift``
+traced them, and every chain shifted as traced.
+
+=======  ===================  =====================  ========  ==============
+Chain    Ports                Shift clock            Flops     scan_out
+=======  ===================  =====================  ========  ==============
+0 to 5   scan_in[0] to [5],   clk_adc                858 each  true
+         scan_out[0] to [5]
+6        scan_in[6],          clk_cfg                96        true
+         scan_out[6]
+7        scan_in[7],          clk_bt                 61        inverted
+         scan_out[7]
+=======  ===================  =====================  ========  ==============
+
+The chip must hold test_mode and scan_en at 0 in functional operation and
+at 1 during shift. Capture with test_mode 1 and scan_en 0 has no SDC and was
+not timed or simulated.
+
+8 Known limits
+==============
+
+8.1 Not covered by sign-off
+---------------------------
+
+The table lists what the sign-off of run 06's layout did not cover.
+
+==================================  ===============================================================
+Item                                State
+==================================  ===============================================================
+DRC                                 the deck ran on 87 of the die's 435 windows, and 76,258 markers
+                                    in 19 rules that stock blocks also break were not judged
+Antenna                             not checked, since the kit has no antenna rules
+LVS                                 the kit has no LVS deck, so the GDS metal was traced to the
+                                    cells' pins and no device was extracted
+Macros                              typical-only views, taken as black boxes by DRC and LVS, so
+                                    every timing, power and IR figure through them is an estimate
+Power activity                      from a run without cell delays, so without glitch power
+Timing model                        func mode only, with no arc on ten scan ports (section 6)
+Capture mode, ATPG                  no SDC and no patterns, the scan test shifts only
+Top level                           the abstract was placed and its 196 signal pins routed in an
+                                    empty top (run 08), while the supply connection and flat
+                                    timing at a top were not tried
+==================================  ===============================================================
+
+8.2 Views against the block
+---------------------------
+
+Each view was read back with the tool an integrator would use (Run 08: Hand-off
+Views Read Back). The abstract placed in an empty top, and the detailed
+router reached all 196 signal pins with no violation, although global
+routing congests the cells along the notch edge where the converter pins
+lie inside the obstruction. The table lists where a view differs from the
+block's own figures.
+
+==============================  ===============================================================
+View                            Difference from the block
+==============================  ===============================================================
+Timing model, input setup       the model reads 48 to 55 ps better at SS (25 to 29 at FF) on
+                                adc, hop and axi inputs, because it was written from ideal
+                                port edges with scalar arcs and counts from its insertion's
+                                midpoint, while the block counts from its reference register's
+                                late, derated arrival
+Timing model, converter hold    the model reads 24 to 39 ps better at the adc inputs
+Timing model, outputs           within 17 ps of the block at every corner
+Timing model, clock arrival     the views carry no mean clock arrival; the midpoint of the
+                                model's clock tree paths lies 17.8 ps below the block's mean at
+                                SS, and the clk_adc reference register of the views' SDC lies
+                                4.5 ps before it
+GDS                             the 17 macro instances reference three cells that the file
+                                does not define, since the kit has no layout for them, so the
+                                chip's stream-out must supply the SRAM layouts
+Not read back                   the shift-mode SDC, the SPEF alone, the clock reports and the
+                                hold of the scan ports
+==============================  ===============================================================
+
+Until the model is written again, the port budgets of the block's SDC are
+the reference, and a top that times the inputs through the model must keep
+55 ps of setup and 39 ps of hold margin on them.
+
+8.3 Open items
+--------------
+
+The project's open items are listed below.
+
+======================================  ==============================================================
+Item                                    State
+======================================  ==============================================================
+Hold at the fast corner                 +5.5 ps into a weight macro whose timing rests on its
+                                        typical-only view, so a top that times the block flat may read
+                                        a few ps less, and no flat timing at a top was run
+Shift-mode and scan port budgets        none in the locked limits, so shift.sdc bounds each such port
+                                        with a maximum delay and a written reason (section 5.3)
+ECO stage                               scripted on the routed database and left idle by run 06, while
+                                        any change that removes wires makes it route the whole block
+                                        again (one delay cell routed clean in 52 minutes at 36 GB, not
+                                        signed off)
+Routing memory                          detailed routing needs about 35 GB, so a routing run needs the
+                                        machine to itself
+Timing model                            the input arcs read up to 55 ps better than the block
+                                        (section 8.2), so ``make views-readback`` fails on them
+======================================  ==============================================================
