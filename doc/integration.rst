@@ -10,10 +10,10 @@ btrx is the Bluetooth EDR channel-extraction receiver of the combo chip, one
 flat ASAP7 block with 17 SRAM macros. It is handed over as the routed layout
 of run 06 (Run 06: Synthesis to GDS with the Run 05 Fixes) and its views in
 build/views/. Sign-off figures below come from the whole sign-off command on
-that layout at commit fb7cd05 (Run 07: Clean Rebuild and Sign-off, section 6),
-whose figures equal those recorded for run 06. Clock figures come from
-``make clock-report`` on the same layout (run 06 record, section 3). Every
-figure that rests on the macros' typical-only views is an estimate.
+that layout at commit 2fe44de (Run 09: Closure Under the Frozen Limits,
+section 7), whose figures equal those recorded for run 06. Clock figures
+come from ``make clock-report`` on the same layout and commit. Every figure
+that rests on the macros' typical-only views is an estimate.
 
 1 Outline and pins
 ==================

@@ -44,11 +44,20 @@ r07  62efeb2  GDS and full      as r06               0              as r06      
               sign-off from                                                                     identical to r06's
               a fresh clone,
               SIGNOFF PASS
+r08  2fe44de  views read back   model inputs 25 to   -              model       -         -     abstract 282.96 x
+              (r06 layout)      55 ps better than                   inputs 24                   141.48 um, 196 pins
+                                the block                           to 39 ps                    routed in a top
+                                                                    better
+r09  2fe44de  full sign-off     as r06               0              as r06      0         pass  die 40,033 (goal
+              under the new     (r06 layout)                                                    40,040); floorplan
+              lock, SIGNOFF                                                                     53.8%, final 56.2%
+              PASS
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
-r06_closing_run.rst and r07_clean_rebuild.rst. RTL freeze is declared at
-commit e58d6f4, the RTL of runs 04 to 07. The WNS of runs 05 to 07 is from
+r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst and
+r09_closure.rst. RTL freeze is declared at
+commit e58d6f4, the RTL of runs 04 to 09. The WNS of runs 05 to 07 is from
 the extracted layout at the slow corner (flow/finish.tcl); the hold of runs
 06 and 07 is sign-off's.

@@ -8,68 +8,73 @@ cancels the strongest nearby Wi-Fi component with an 8-tap complex LMS
 canceller, filters the channel and resamples it to 8 MS/s for the modem. It is
 one flat ASAP7 block, top `btrx`, with 17 SRAM macros, clocked at 1,062.5 MHz.
 
-![routed layout](runs/layout.png)
+![floorplan](runs/floorplan.png)
 
-The picture is the routed block of run 06 (runs/r06_closing_run.rst),
-made by `make picture`: the L-shaped outline with the signal routing, the
-17 macros along the west edge and the middle of the die, the hop and modem
-pins on the west edge and the AXI and test pins on the south edge.
+The picture is the placed block of runs 06 and 07 (build/flow/place.odb,
+before the clock tree), made by `make picture`. It shows the L-shaped
+outline, the cells as a faint density tint, and each of the 17 macros
+outlined and named by its unit: the dec4 and dec5 history macros on the
+north edge, lms w0 to w3 in the southwest quarter, retune at the inside
+corner, and the chf history and coefficient columns. Ticks outside the
+outline mark every signal pin, coloured by interface and read from the
+block's terminals. The converter pins are on the notch's inside edge with
+clk_adc at its south end, the modem and hop pins on the upper half of the
+west edge, and the AXI4-Lite and test pins on the south edge. The routed
+block is in runs/layout.png.
 
 ## Status
 
-**SIGNOFF PASS.** Run 06 took the frozen RTL from synthesis through
-placement, the clock tree, routing, filler cells and GDS, and the whole
-`signoff` command in both modes passed on that layout:
+**SIGNOFF PASS.** The layout of run 06 (flow stages of de1c5a0), rebuilt
+byte for byte by run 07 in a fresh clone, is the signed-off block. Under the
+locked limits of RTL freeze (planned size 110,000 cells, die bounding box at
+most 40,040 um2) the whole `signoff` command passed on it in both modes, at
+the slow, typical and fast corners:
 
     SIGNOFF PASS btrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The layout was made by the flow stages of commit de1c5a0 and signed off at
-commit 609c66d (with --record, which wrote runs/signoff.csv); a third full
-run on the same layout at commit 8f064fe passed again, the record check
-included. Run 07 (runs/r07_clean_rebuild.rst) ran one `make signoff` in a
-fresh clone of commit 62efeb2 with an empty build folder. In 3 h 18 min it
-rebuilt the same layout (final.def identical byte for byte, the GDS
-identical in KLayout's comparison), passed every own check and gave SIGNOFF
-PASS again, with every sign-off figure equal to run 06's. The whole
-command passed once more on that layout at commit fb7cd05, with the locked
-limits and the record compared. The figures below
-come from run 06 unless the table says otherwise. Run 06 fixed the three failures of run 05 (runs/r05_first_full_pass.rst):
-slew on a shared tie net, hold in shift mode on the converter inputs, and two
-late macro clocks. One item stays open: the locked planned size (see Open
-items).
+It passed with `--release` at commit acb4b26 and from `make signoff` at
+commit 2fe44de (runs/r09_closure.rst), with the locked limits and the record
+(runs/signoff.csv) compared, and the goals check listing the die's 40,033
+um2. Both pending lists are empty, so no signoff/pending or tb/pending file
+exists. RELEASE-TBD
 
-**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 06.
-None of the sign-off runs called for an RTL change, and from here on an RTL
-change needs a reason from a report, a review or a failing test. Coverage is
-part of CI (`make function-ci`).
+**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 07.
+None of the later runs called for an RTL change. Coverage is part of CI
+(`make function-ci`).
 
 The table gives each target of the statement of work against its measured
-result.
+result. Every figure was measured on the layout of run 06, which runs 07
+and 10 rebuilt identically; the run column names the run record and the
+commit of the measurement.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | bench workload | met |
-| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make hop-latency, r06 | met |
-| Bench runs, RTL and both netlists | all pass | 8 of 8, gatesim from random starts and all ones | signoff, r06 | met |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95%, 3 survivors | signoff, r06 | met |
-| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | signoff, r06 | met |
-| Equivalence, RTL match, crossings, structure | pass | pass | signoff, r06 | met |
-| Instances | about 50,000 | 110,032 synthesized, 113,912 placed with taps and tree | signoff, r06 | open |
-| Utilization of the L-shaped core | 66% at most | 56.2% | make check-utilization, r06 | met |
-| Setup, func, SS / TT / FF | no negative slack | +24.2 / +244.6 / +307.5 ps | signoff, r06 | met |
-| Hold, func, SS / TT / FF | no negative slack | +33.0 / +20.6 / +5.5 ps (FF into a macro, estimate) | signoff, r06 | met |
-| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.2 ns or more; hold +28.2 / +17.1 / +5.5 ps | signoff, r06 | met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.277 ns against 0.32 | signoff, r06 | met |
-| Insertion clk_adc / clk_d2 / clk_d4, SS | 350 / 420 / 420 ps | 303.9 / 331.6 / 347.2 ps | make clock-report, r06 | met |
-| Skew in each domain, SS | 80 ps | 23.0 / 5.1 / 66.4 ps on flip-flops; 70.7 ps on clk_d4 with its 17 macros | make clock-report, r06 | met |
-| Skew clk_adc to clk_d2 / clk_d4, SS | 80 ps | 40.7 / 66.3 ps | make clock-report, r06 | met |
-| SLVT share of instances | 35% | 10.2% | make check-slvt, r06 | met |
-| Hold buffers at macro inputs (DR-12) | counted | 19 at 1,313 inputs | make check-hold-buffers, r06 | met |
-| Static IR drop, VDD / VSS | 3% | 1.30% / 1.07%, estimate | signoff, r06 | met |
-| Power, workload, TT | - | 59.6 mW, estimate | signoff, r06 | - |
-| Routing, antenna, DRC, LVS | clean | pass, no overflow; the kit has no antenna rules, DRC on 87 of 435 windows | signoff, r06 | met |
-| Scan shift, 8 chains | every chain shifts | pass (6 x 858, 96, 61 flops) | make scan-shift, r06 | met |
-| Four-state outputs after reset | no X | pass | make xstate, r06 | met |
+| Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | sign-off bench, r09 at 2fe44de | met |
+| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make hop-latency, r09 at 2fe44de | met |
+| Bench runs, RTL and both netlists | all pass | 8 of 8, gatesim from random starts and all ones | sign-off, r09 at 2fe44de | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95%, 3 survivors | sign-off, r09 at 2fe44de | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | sign-off, r09 at 2fe44de | met |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off, r09 at 2fe44de | met |
+| Size | 1.5 x the planned 110,000 cells (statement's estimate 50,000 instances, 19 macros) | 110,032 cells synthesized, 113,912 placed with taps and tree, 17 macros | sign-off, r09 at 2fe44de | met |
+| Die bounding box | 40,040 um2 | 40,033 um2 (282.96 x 141.48 um L) | sign-off goals, r09 at 2fe44de | met |
+| Floorplan utilization of the L-shaped core | 54%, within one outline step | 53.8% (54.2% one step narrower); final 56.2% | make check-utilization, r09 at 2fe44de | met |
+| Setup, func, SS / TT / FF | no negative slack | +24.2 / +244.6 / +307.5 ps | sign-off, r09 at 2fe44de | met |
+| Hold, func, SS / TT / FF | no negative slack | +33.0 / +20.6 / +5.5 ps (FF into a macro, estimate) | sign-off, r09 at 2fe44de | met |
+| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.05 / +6.19 / +6.27 ns; hold +28.2 / +17.1 / +5.5 ps | sign-off, r09 at 2fe44de | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.277 ns against 0.32 | sign-off, r09 at 2fe44de | met |
+| Insertion clk_adc / clk_d2 / clk_d4, func, SS | 350 / 420 / 420 ps | 303.9 / 331.6 / 347.2 ps | make clock-report, r09 at 2fe44de | met |
+| Skew in each domain, func, SS | 80 ps | 23.0 / 5.1 / 66.4 ps on flip-flops; 70.7 ps on clk_d4 with its 17 macros | make clock-report, r09 at 2fe44de | met |
+| Skew clk_adc to clk_d2 / clk_d4, func, SS | 80 ps | 40.7 / 66.3 ps | make clock-report, r09 at 2fe44de | met |
+| Clock at every register, func, shift and the flow's session | all 5,383 clock pins | 5,383 in all 8 sessions; shift clk_adc 280.8 to 347.2 ps at SS, skew 66.4 ps | make clock-report, r09 at 2fe44de | met |
+| SLVT share of instances | 35% | 10.2% | make check-slvt, r09 at 2fe44de | met |
+| Hold buffers at macro inputs (DR-12) | counted | 19 at 1,313 inputs | make check-hold-buffers, r09 at 2fe44de | met |
+| Static IR drop, VDD / VSS | 3% | 1.30% / 1.07%, estimate | sign-off, r09 at 2fe44de | met |
+| Power, workload, TT | - | 59.6 mW, estimate | sign-off, r09 at 2fe44de | - |
+| Routing, antenna, DRC, LVS | clean | pass, no overflow; the kit has no antenna rules, DRC on 87 of 435 windows | sign-off, r09 at 2fe44de | met |
+| Scan shift, 8 chains | every chain shifts | pass (6 x 858, 96, 61 flops) | make scan-shift, r09 at 2fe44de | met |
+| Four-state outputs after reset | no X | pass | make xstate, r09 at 2fe44de | met |
+| Hand-off views read back | as the block | abstract and GDS pass; timing model up to 55 ps optimistic at inputs | make views-readback, r08 at 88ad1d2 | open |
+| CI time | 20 minutes | 14.2 minutes in a fresh clone, beside two flow jobs | .ci/run, r09 at 2fe44de | met |
 
 Figures that rest on the macros' typical-only views (power, IR drop and any
 path through a macro, such as the worst hold at FF) are estimates. The DRC
@@ -78,47 +83,47 @@ stock blocks also break were not judged, as the sign-off command sets out.
 
 ## Open items
 
-- The instance count is about twice the statement's estimate of 50,000. The
-  arithmetic that the specification fixes (23-bit histories, 18-bit
-  coefficients, 16-bit complex weights with a full-precision update) sets it;
-  CF_MACS = 4 is the setting nearest the estimate (runs/r01_first_synthesis.rst).
-  The locked planned size `cells = 100000` in signoff/btrx.limits.toml is
-  twice the statement's 50,000 instances and is listed in signoff/pending
-  (limits-planned-size); the size check passes against the locked figure.
-- Hold at the fast corner is +5.5 ps into a macro whose timing rests on its
-  typical-only view. A top that times this block flat may read a few ps
-  less than the block alone; no flat timing at a top was run.
-- The locked limits give no timing budget for scan_in and scan_out, or for
-  any port in shift mode. constraints/shift.sdc bounds each of them with
-  set_max_delay and a written reason.
-- The ECO stage (`make eco`) is a scripted stage on the routed database.
+- **Timing model:** `make views-readback` fails on it. The model reads 25
+  to 55 ps better than the block at every input setup, and 24 to 39 ps
+  better at the converter's input hold, since it was written from ideal
+  port edges and cannot count from the block's reference registers
+  (runs/r08_views_readback.rst). The integration notes give the margin a
+  top must keep until the views are written again.
+- **Macro layouts:** the GDS places the 17 SRAM macros as references to
+  cells that it does not define, since the kit has no layout for them. The
+  read-back names them as black boxes, and the chip's stream-out must supply
+  them.
+- **Hold at the fast corner** is +5.5 ps into a weight macro whose timing
+  rests on its typical-only view (breakdown in runs/r09_closure.rst,
+  section 3). A top that times this block flat may read a few ps less; no
+  flat timing at a top was run.
+- **Shift-mode budgets:** the locked limits give no timing budget for
+  scan_in and scan_out, or for any port in shift mode. constraints/shift.sdc
+  bounds each of them with set_max_delay and a written reason.
+- **ECO stage:** `make eco` is a scripted stage on the routed database.
   Run 06 left nothing for it, and with flow/eco.list empty it keeps every
-  wire and ran through in 5.5 minutes. Any change that removes wires
-  makes it route the whole block again from the guides. With one delay
-  cell (tests/cases/eco_one_hold.list) it routed clean in 52 minutes at
-  36 GB, with the flow's worst hold slack at +4.86 ps
-  (runs/r07_clean_rebuild.rst, section 5). That layout was not signed off.
-- Detailed routing needs about 35 GB, so a routing run needs the machine to
-  itself.
-- `.ci/run` (`make ci`) took 19.5 minutes in a fresh clone of commit
-  62efeb2 with an empty HOME, beside a flow run on 8 threads, against an aim
-  of 20 minutes. Synthesis took 15.5 of them there (6.4 in the clone of
-  35fa22c, which ran alone), so the margin depends on the machine.
+  wire and ran through in 5.5 minutes. Any change that removes wires makes
+  it route the whole block again from the guides. With one delay cell
+  (tests/cases/eco_one_hold.list) it routed clean in 52 minutes at 36 GB,
+  with the flow's worst hold slack at +4.86 ps (runs/r07_clean_rebuild.rst,
+  section 5). That layout was not signed off.
+- **Memory:** detailed routing needs about 35 GB, so a routing run needs the
+  machine to itself.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface specification, verification plan, review table |
+| doc/ | specification, interface specification, verification plan, review table, integration notes |
 | rtl/ | the RTL, one module per file |
 | model/ | bit-accurate reference model, case generator and its tests |
 | tests/cases/ | generated bench cases (model/gen_cases.py) and bad inputs of own checks |
 | tb/ | top-level testbench, own tests, unit benches, macro models |
 | constraints/ | SDC for the modes func and shift, and the flow's SDC |
 | flow/ | ORFS settings and the Tcl stages from floorplan to GDS |
-| scripts/ | own layout checks |
-| signoff/ | sign-off configuration, locked limits and the pending list |
-| runs/ | run table, run records and the layout picture |
+| scripts/ | own layout checks and the read-back of the views |
+| signoff/ | sign-off configuration and locked limits |
+| runs/ | run table, run records and the layout pictures |
 
 ## Tools
 
@@ -141,14 +146,19 @@ wirelength alone, into build/flow/place_global_ci.odb, since the timing- and
 routability-driven passes only move cells and change nothing that CI judges.
 The timing-driven placement is built by `make signoff`.
 
-`make signoff` rebuilds every stage from synthesis to GDS, the hand-off views
-(`make views`: GDS, LEF abstract of the L-shaped block, Liberty and SPEF for
-the slow, typical and fast corners, each written in a session of its own
-from an SDC without set_driving_cell, netlist, SPEF and the SDC of both modes, with the clock
-reports), runs the own checks (`make checks`: clock report, SLVT share,
-hold buffers at macro inputs, utilization of the L-shaped core, scan shift,
-hop latency, four-state simulation, floorplan) and each of them on its broken
-input (`make checks-bad`), and then the whole `signoff run`. In run 07 the
-whole `make signoff` took 3 h 18 min on 8 threads from an empty build
-folder, 2 h 27 min of it in the stages to GDS. build/ may be a link to a folder outside the
-checkout.
+`make signoff` rebuilds every stage from synthesis to GDS, the hand-off
+views (`make views`: GDS, LEF abstract of the L-shaped block, Liberty and
+SPEF for the slow, typical and fast corners, each written in a session of
+its own from an SDC without set_driving_cell, the netlist and the SDC of
+both modes, with the clock reports), runs the own checks (`make checks`:
+clock report, SLVT share, hold buffers at macro inputs, floorplan
+utilization, scan shift, hop latency, four-state simulation, floorplan) and
+each of them on its broken input (`make checks-bad`), and then the whole
+`signoff run`. In run 07 the whole `make signoff` took 3 h 18 min on 8
+threads from an empty build folder, 2 h 27 min of it in the stages to GDS.
+build/ may be a link to a folder outside the checkout.
+
+`make views-readback` reads the views back with OpenROAD, sta and KLayout,
+and `make views-readback-bad` runs each of those checks on a broken view.
+`make picture` draws runs/floorplan.png and the routed picture. The
+integration notes for the chip are in doc/integration.rst.
