@@ -36,7 +36,7 @@ It passed with `--release` at commit acb4b26 and from `make signoff` at
 commit 2fe44de (runs/r09_closure.rst), with the locked limits and the record
 (runs/signoff.csv) compared, and the goals check listing the die's 40,033
 um2. Both pending lists are empty, so no signoff/pending or tb/pending file
-exists. RELEASE-TBD
+exists.
 
 **RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 07.
 None of the later runs called for an RTL change. Coverage is part of CI
