@@ -52,12 +52,17 @@ r09  2fe44de  full sign-off     as r06               0              as r06      
               under the new     (r06 layout)                                                    40,040); floorplan
               lock, SIGNOFF                                                                     53.8%, final 56.2%
               PASS
+r10  2fe44de  release 1.0,      as r06               0              as r06      0         pass  as r06; final.def
+              GDS and full                                                                      and views identical
+              sign-off from                                                                     to r07's
+              a fresh clone,
+              SIGNOFF PASS
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
-r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst and
-r09_closure.rst. RTL freeze is declared at
-commit e58d6f4, the RTL of runs 04 to 09. The WNS of runs 05 to 07 is from
+r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst,
+r09_closure.rst and r10_release.rst. RTL freeze is declared at
+commit e58d6f4, the RTL of runs 04 to 10. The WNS of runs 05 to 07 is from
 the extracted layout at the slow corner (flow/finish.tcl); the hold of runs
 06 and 07 is sign-off's.

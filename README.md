@@ -38,6 +38,15 @@ commit 2fe44de (runs/r09_closure.rst), with the locked limits and the record
 um2. Both pending lists are empty, so no signoff/pending or tb/pending file
 exists.
 
+**Release 1.0 is commit 2fe44de.** Run 10 (runs/r10_release.rst) ran one
+`make signoff` in a fresh clone of it with an empty build folder. In 3 h 31
+min it rebuilt the same layout (final.def identical byte for byte, the GDS
+identical in KLayout's comparison, every view identical), passed every own
+check and gave SIGNOFF PASS with all 104 sign-off figures equal to those in
+the table below. Later commits change only documents, run records and the
+read-back of the views with its include in the Makefile. The local tag
+release-1.0 marks the commit.
+
 **RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 07.
 None of the later runs called for an RTL change. Coverage is part of CI
 (`make function-ci`).
@@ -45,7 +54,7 @@ None of the later runs called for an RTL change. Coverage is part of CI
 The table gives each target of the statement of work against its measured
 result. Every figure was measured on the layout of run 06, which runs 07
 and 10 rebuilt identically; the run column names the run record and the
-commit of the measurement.
+commit of the measurement. Run 10 repeated every figure at the same commit.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
