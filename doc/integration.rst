@@ -7,9 +7,11 @@ PHONOLITE-BTRX Integration Notes
 ================================
 
 btrx is the Bluetooth EDR channel-extraction receiver of the combo chip, one
-flat ASAP7 block with 17 SRAM macros. It is handed over as the routed layout
-of run 06 (Run 06: Synthesis to GDS with the Run 05 Fixes) and its views in
-build/views/. Sign-off figures below come from the whole sign-off command on
+flat ASAP7 block with 17 SRAM macros. It is handed over as release 1.0,
+commit 2fe44de, with its views in build/views/. Its layout is that of run 06
+(Run 06: Synthesis to GDS with the Run 05 Fixes), which a clean checkout of
+the release rebuilt byte for byte (Run 10: Release 1.0 From a Clean
+Checkout). Sign-off figures below come from the whole sign-off command on
 that layout at commit 2fe44de (Run 09: Closure Under the Frozen Limits,
 section 7), whose figures equal those recorded for run 06. Clock figures
 come from ``make clock-report`` on the same layout and commit. Every figure

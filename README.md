@@ -42,12 +42,12 @@ exists.
 `make signoff` in a fresh clone of it with an empty build folder. In 3 h 31
 min it rebuilt the same layout (final.def identical byte for byte, the GDS
 identical in KLayout's comparison, every view identical), passed every own
-check and gave SIGNOFF PASS with all 104 sign-off figures equal to those in
-the table below. Later commits change only documents, run records and the
+check and gave SIGNOFF PASS with every sign-off figure but the simulation
+time equal to those in the table below. Later commits change only documents, run records and the
 read-back of the views with its include in the Makefile. The local tag
 release-1.0 marks the commit.
 
-**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 07.
+**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 10.
 None of the later runs called for an RTL change. Coverage is part of CI
 (`make function-ci`).
 
