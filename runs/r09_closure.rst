@@ -156,7 +156,9 @@ an empty HOME, beside the release rebuild's placement and a sign-off run:
    build/flow/place_global_ci.odb: 1:54.73 elapsed, 1279812 KB peak
    CI rc=0 in 854 s
 
-Synthesis runs once, and CI took 14.2 minutes. ABC's single-threaded
+Synthesis runs once, and CI took 14.2 minutes. A second fresh clone, of
+a58bcd1 with the machine otherwise idle, took 791 s (13.2 minutes, synthesis
+9:02). ABC's single-threaded
 mapping (8 minutes) is the longest step left.
 
 6 Floorplan picture (C-5)
