@@ -90,36 +90,53 @@ SIGNED_NETLIST = $(FINAL_DIR)/final.v
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-VIEW_RUN = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_ODB=$(abspath $(SIGNED_ODB))
+VIEW_RUN     = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_ODB=$(abspath $(SIGNED_ODB))
+VIEW_CORNERS = slow typ fast
+VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),btrx_$(corner).lib btrx_$(corner)_early.lib \
+                 btrx_shift_$(corner).lib btrx_shift_$(corner)_early.lib)
 
-$(VIEWS_DIR)/btrx_slow.lib: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
-	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_slow VIEW_KIND=model VIEW_CORNER=slow \
+# Parasitics and port transitions, one session a corner. The slow session
+# also writes the abstract and the netlist.
+$(VIEWS_DIR)/btrx_%.spef: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
+	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_parasitics_$* VIEW_KIND=parasitics VIEW_CORNER=$* \
+	    VIEW_SDC=constraints/func.sdc
+$(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v: $(VIEWS_DIR)/btrx_slow.spef
+
+# Timing models, one session a corner and mode. scripts/model_views.py
+# writes the late model and the early one from the tool's.
+MODEL_DEPENDS = $(SIGNED_ODB) flow/views.tcl scripts/model_measure.tcl scripts/model_views.py
+define model_rules
+$(VIEWS_DIR)/btrx_$(1).lib: $(VIEWS_DIR)/btrx_$(1).spef constraints/func.sdc $(MODEL_DEPENDS)
+	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_func_$(1) VIEW_KIND=model VIEW_CORNER=$(1) \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
+	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/btrx_$(1).tool.lib $$(VIEWS_DIR)/work/btrx_$(1).derated.txt \
+	    $$(VIEWS_DIR)/work/btrx_$(1).nominal.txt --name btrx_$(1) --late $$@ --early $$(VIEWS_DIR)/btrx_$(1)_early.lib
+$(VIEWS_DIR)/btrx_$(1)_early.lib: $(VIEWS_DIR)/btrx_$(1).lib
 
-$(VIEWS_DIR)/btrx_fast.lib: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
-	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_fast VIEW_KIND=model VIEW_CORNER=fast \
+$(VIEWS_DIR)/btrx_shift_$(1).lib: $(VIEWS_DIR)/btrx_$(1).spef constraints/shift.sdc $(MODEL_DEPENDS) $$(ICG_VIEWS)
+	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift_$(1) VIEW_KIND=model VIEW_CORNER=$(1) \
+	    VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc VIEW_ICG_DIR=$$(abspath $$(ICG_VIEWS_DIR))
+	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/btrx_shift_$(1).tool.lib $$(VIEWS_DIR)/work/btrx_shift_$(1).derated.txt \
+	    $$(VIEWS_DIR)/work/btrx_shift_$(1).nominal.txt --name btrx_shift_$(1) --late $$@ --early $$(VIEWS_DIR)/btrx_shift_$(1)_early.lib
+$(VIEWS_DIR)/btrx_shift_$(1)_early.lib: $(VIEWS_DIR)/btrx_shift_$(1).lib
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rules,$(corner))))
+
+# The integrator's SDC, with the reference registers chosen on the routed
+# block at the slow corner.
+$(VIEWS_DIR)/btrx_func.sdc: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc $(VIEWS_DIR)/btrx_slow.spef
+	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_func VIEW_KIND=constraints VIEW_CORNER=slow \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
-
-$(VIEWS_DIR)/btrx_typ.lib: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
-	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_typ VIEW_KIND=model VIEW_CORNER=typ \
-	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
-
-$(VIEWS_DIR)/btrx_%.sdc: $(SIGNED_ODB) flow/views.tcl constraints/%.sdc
-	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_KIND=constraints VIEW_CORNER=slow \
-	    VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc
-
-# The slow session also writes the abstract and the netlist.
-$(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef: $(VIEWS_DIR)/btrx_slow.lib
-$(VIEWS_DIR)/btrx_fast.spef: $(VIEWS_DIR)/btrx_fast.lib
-$(VIEWS_DIR)/btrx_typ.spef: $(VIEWS_DIR)/btrx_typ.lib
+$(VIEWS_DIR)/btrx_shift.sdc: $(SIGNED_ODB) flow/views.tcl constraints/shift.sdc $(VIEWS_DIR)/btrx_slow.spef $(ICG_VIEWS)
+	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift VIEW_KIND=constraints VIEW_CORNER=slow \
+	    VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc VIEW_ICG_DIR=$(abspath $(ICG_VIEWS_DIR))
 
 $(VIEWS_DIR)/btrx.gds: $(SIGNED_GDS)
 	cp $< $@
 
 .PHONY: views
-views: $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fast.lib $(VIEWS_DIR)/btrx_func.sdc $(VIEWS_DIR)/btrx_shift.sdc \
-       $(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_typ.spef $(VIEWS_DIR)/btrx_fast.spef \
-       $(VIEWS_DIR)/btrx.gds
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS) btrx_func.sdc btrx_shift.sdc btrx.lef btrx.v btrx.gds \
+         $(foreach corner,$(VIEW_CORNERS),btrx_$(corner).spef))
 
 
 # ------------------------------------------------------------------------------
@@ -140,7 +157,7 @@ $(ICG_VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/icg_
 CLOCK_RUN = CLOCK_ODB=$(abspath $(SIGNED_ODB)) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
 
 .PHONY: clock-report
-clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_typ.lib $(VIEWS_DIR)/btrx_fast.lib $(ICG_VIEWS)
+clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_typ.spef $(VIEWS_DIR)/btrx_fast.spef $(ICG_VIEWS)
 	failed=0; \
 	for run in slow:func typ:func fast:func slow:shift typ:shift fast:shift slow:flow fast:flow; do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
@@ -170,7 +187,7 @@ own-checks: clock-report check-slvt check-hold-buffers check-utilization
 BAD_LOG = $(FLOW_BUILD)/bad_checks.log
 
 .PHONY: own-checks-bad
-own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/btrx_slow.lib $(VIEWS_DIR)/btrx_fast.lib $(ICG_VIEWS)
+own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_fast.spef $(ICG_VIEWS)
 	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_final.tcl
 	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/check_slvt.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL SLVT share' $(BAD_LOG)

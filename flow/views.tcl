@@ -2,50 +2,63 @@
 # views.tcl : hand-off views of the finished block
 # ==============================================================================
 # One session per corner and per kind of view: with several corners loaded,
-# the fast model took the slow clock-to-output. VIEW_KIND is "model" (timing
-# model and SPEF of VIEW_CORNER, and at the slow corner the abstract and
-# netlist) or "constraints" (the mode's SDC as read, for the integrator).
-set corner $::env(VIEW_CORNER)
+# the fast model took the slow clock-to-output. VIEW_KIND is "parasitics"
+# (SPEF and port transitions of VIEW_CORNER, and at the slow corner the
+# abstract and netlist), "model" (timing model of VIEW_MODE at VIEW_CORNER)
+# or "constraints" (the mode's SDC as read, for the integrator).
 set kind   $::env(VIEW_KIND)
-set mode   $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
-file mkdir $views
+set work   $views/work
+file mkdir $work
 
-foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
+# With test_mode and scan_en held at 1, the kit's ICG views pass no rising
+# edge in OpenSTA, so shift sessions read the edited copies in VIEW_ICG_DIR.
+set libraries $::env([string toupper $corner]_LIB_FILES)
+if {[info exists ::env(VIEW_ICG_DIR)] && $::env(VIEW_ICG_DIR) ne ""} {
+  set edited {}
+  foreach lib $libraries {
+    set tail [file tail $lib]
+    if {[string match asap7sc7p5t_SEQ_* $tail]} { set lib [file join $::env(VIEW_ICG_DIR) [regsub {\.gz$} $tail ""]] }
+    lappend edited $lib
+  }
+  if {$edited eq $libraries} {
+    puts "Error: no sequential view to replace from $::env(VIEW_ICG_DIR)"
+    exit 1
+  }
+  set libraries $edited
+}
+foreach lib $libraries { read_liberty $lib }
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
-
-# The timing model is read from the SDC without set_driving_cell, which
-# write_timing_model would otherwise count into every arc.
 set ::clock_tree_built 1
-set sdc $::env(VIEW_SDC)
-if {$kind eq "model"} {
-  set file [open $sdc]
-  set text [read $file]
-  close $file
-  regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text
-  set sdc $views/${mode}_model_$corner.sdc
-  set file [open $sdc w]
-  puts -nonewline $file $text
-  close $file
-}
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-if {$kind eq "constraints"} {
-  write_sdc -no_timestamp $views/btrx_$mode.sdc
-  exit
-}
 
 # ------------------------------------------------------------------------------
-# Parasitics and timing model
+# Parasitics and port transitions
 # ------------------------------------------------------------------------------
-# The kit has one extraction rule set, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/btrx_$corner.spef
-read_spef $views/btrx_$corner.spef
-write_timing_model -library_name btrx_$corner -cell_name btrx $views/btrx_$corner.lib
+# The kit has one extraction rule set, which serves every corner. The port
+# transitions are those of the specification's port driver into each port,
+# which the model's arcs are written from in place of the driver itself.
+if {$kind eq "parasitics"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/btrx_$corner.spef
+  read_spef $views/btrx_$corner.spef
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+
+  set file [open $work/port_transitions_$corner.tcl w]
+  foreach port [all_inputs] {
+    foreach side {max min} {
+      foreach transition {rise fall} {
+        set slew [get_property $port slew_${side}_$transition]
+        puts $file [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" $transition $side $slew [get_full_name $port]]
+      }
+    }
+  }
+  close $file
+  puts "Port transitions: [llength [all_inputs]] inputs at $corner"
+}
 
 # ------------------------------------------------------------------------------
 # Abstract and netlist
@@ -62,7 +75,7 @@ proc clip {box part} {
   return [list $clipped]
 }
 
-if {$corner eq "slow"} {
+if {$kind eq "parasitics" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/btrx.lef
   write_verilog $views/btrx.v
 
@@ -95,3 +108,55 @@ if {$corner eq "slow"} {
   close $file
   puts "Abstract: $cut obstructions cut to the L outline"
 }
+if {$kind eq "parasitics"} { exit }
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The parasitics are read first, so that the registers that the port budgets
+# count from are chosen on the routed block, as in sign-off.
+set mode $::env(VIEW_MODE)
+read_spef $views/btrx_$corner.spef
+
+if {$kind eq "constraints"} {
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/btrx_$mode.sdc
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+# The port driver is replaced by its transition at each port, since
+# write_timing_model would count the driver into every arc and the top adds
+# its own. The port load is left to the top too, or the model's pins would
+# carry it in their capacitance.
+set file [open $::env(VIEW_SDC)]
+set text [read $file]
+close $file
+set drivers [regsub -all -line {^\s*set_driving_cell\M.*$} $text "source $work/port_transitions_$corner.tcl" text]
+set loads [regsub -all -line {^\s*set_load\M.*$} $text "" text]
+if {$drivers != 1 || $loads != 1} {
+  puts "Error: $::env(VIEW_SDC) must hold one set_driving_cell and one set_load line, not $drivers and $loads"
+  exit 1
+}
+set sdc $work/${mode}_model_$corner.sdc
+set file [open $sdc w]
+puts -nonewline $file $text
+close $file
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set name [expr {$mode eq "func" ? "btrx_$corner" : "btrx_${mode}_$corner"}]
+write_timing_model -library_name $name -cell_name btrx $work/$name.tool.lib
+
+# write_timing_model sets the derates aside, so its arcs are nominal. The
+# same figures are taken here with the block's derates and again without
+# them, and scripts/model_views.py writes the late and early models from
+# the first after checking the second against the tool's arcs.
+source [file join [file dirname [info script]] .. scripts model_measure.tcl]
+model_measure::measure $work/$name.derated.txt
+unset_timing_derate
+model_measure::measure $work/$name.nominal.txt
+puts "Model: $name written with its measurements in $work"

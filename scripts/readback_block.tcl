@@ -2,9 +2,10 @@
 # readback_block.tcl : port-group slack of the routed block
 # ==============================================================================
 # The block's own figures, against which the timing model is read back.
-# Environment: READBACK_CORNER (slow, typ or fast), READBACK_ODB, READBACK_SPEF,
-# READBACK_SDC, READBACK_VIEW_SDC (the views' btrx_func.sdc), READBACK_OUT and
-# the corner's <CORNER>_LIB_FILES from the flow settings.
+# Environment: READBACK_CORNER (slow, typ or fast), READBACK_MODE, READBACK_ODB,
+# READBACK_SPEF, READBACK_SDC, READBACK_VIEW_SDC (the views' SDC of the mode),
+# READBACK_OUT, READBACK_ICG_DIR in shift mode and the corner's
+# <CORNER>_LIB_FILES from the flow settings.
 
 foreach name {READBACK_CORNER READBACK_ODB READBACK_SPEF READBACK_SDC READBACK_VIEW_SDC READBACK_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -14,6 +15,22 @@ foreach name {READBACK_CORNER READBACK_ODB READBACK_SPEF READBACK_SDC READBACK_V
 }
 set corner $::env(READBACK_CORNER)
 set libraries $::env([string toupper $corner]_LIB_FILES)
+
+# With test_mode and scan_en held at 1, the kit's ICG views pass no rising
+# edge in OpenSTA, so shift mode reads the edited copies, as the views did.
+if {[info exists ::env(READBACK_ICG_DIR)] && $::env(READBACK_ICG_DIR) ne ""} {
+  set edited {}
+  foreach lib $libraries {
+    set tail [file tail $lib]
+    if {[string match asap7sc7p5t_SEQ_* $tail]} { set lib [file join $::env(READBACK_ICG_DIR) [regsub {\.gz$} $tail ""]] }
+    lappend edited $lib
+  }
+  if {$edited eq $libraries} {
+    puts "FAIL block timing: no sequential view to replace from $::env(READBACK_ICG_DIR)"
+    exit 1
+  }
+  set libraries $edited
+}
 foreach file [concat $::env(READBACK_ODB) $::env(READBACK_SPEF) $::env(READBACK_SDC) $::env(READBACK_VIEW_SDC) $libraries] {
   if {![file readable $file]} {
     puts "FAIL block timing: $file can't be read"

@@ -11,10 +11,13 @@ import sys
 GROWTH_UM = 0.108
 DROPPED_PIN = "hop_strobe"
 
-# The modem's valid leaves the model 100 ps later, an arc that the model
-# otherwise gives within the tolerance.
-SHIFTED_PIN = "mdm_valid"
-SHIFT_PS = 100.0
+# One converter input, not the worst of its group, reads 10 ps more setup
+# slack through the late model than the block has.
+OPTIMISTIC_PIN = "adc_i[5]"
+OPTIMISM_PS = 10.0
+
+# The modem's valid loses its parasitics, a net from a cell to a port.
+UNANNOTATED_NET = "mdm_valid"
 
 
 def abstract(source, output):
@@ -34,22 +37,26 @@ def abstract(source, output):
 def model(source, output):
     with open(source) as file:
         text = file.read()
-    start = text.find(f'pin("{SHIFTED_PIN}")')
+    start = text.find(f'pin("{OPTIMISTIC_PIN}")')
     end = text.find("pin(", start + 1)
     if start < 0:
-        sys.exit(f"bad_views: {source} has no pin {SHIFTED_PIN}")
+        sys.exit(f"bad_views: {source} has no pin {OPTIMISTIC_PIN}")
     end = len(text) if end < 0 else end
 
-    def shift(match):
-        values = [f"{float(value) + SHIFT_PS:.5f}" for value in match.group(2).split(",")]
-        return f'{match.group(1)}values("{",".join(values)}")'
+    def lower(match):
+        return f'values("{float(match.group(1)) - OPTIMISM_PS:.5f}")'
 
-    block, count = re.subn(r'((?:cell_rise|cell_fall)\([^)]*\)\s*\{[^}]*?)values\("([^"]*)"\)', shift, text[start:end])
+    groups = text[start:end].split("timing() {")
+    count = 0
+    for index, group in enumerate(groups):
+        if "timing_type : setup_rising;" in group:
+            groups[index], lowered = re.subn(r'values\("([^",]*)"\)', lower, group)
+            count += lowered
     if count == 0:
-        sys.exit(f"bad_views: pin {SHIFTED_PIN} of {source} has no delay arc")
+        sys.exit(f"bad_views: pin {OPTIMISTIC_PIN} of {source} has no setup arc")
     with open(output, "w") as file:
-        file.write(text[:start] + block + text[end:])
-    print(f"Model: {count} delay tables of {SHIFTED_PIN} shifted by {SHIFT_PS:g} ps: {output}")
+        file.write(text[:start] + "timing() {".join(groups) + text[end:])
+    print(f"Model: {count} setup constraints of {OPTIMISTIC_PIN} {OPTIMISM_PS:g} ps smaller: {output}")
 
 
 def gds(source, output):
@@ -67,13 +74,38 @@ def gds(source, output):
     print(f"GDS: one {name} instance removed: {output}")
 
 
+def spef(source, output):
+    names = {UNANNOTATED_NET}
+    in_map = skipping = False
+    removed = 0
+    with open(source) as reader, open(output, "w") as writer:
+        for line in reader:
+            fields = line.split()
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith(("*PORTS", "*D_NET")):
+                in_map = False
+            if in_map and fields[1:] == [UNANNOTATED_NET]:
+                names.add(fields[0])
+            if line.startswith("*D_NET ") and fields[1] in names:
+                skipping = True
+                removed += 1
+            if not skipping:
+                writer.write(line)
+            elif line.startswith("*END"):
+                skipping = False
+    if removed != 1:
+        sys.exit(f"bad_views: {source} must hold one *D_NET of {UNANNOTATED_NET}, found {removed}")
+    print(f"SPEF: *D_NET of {UNANNOTATED_NET} removed: {output}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("abstract", "model", "gds"))
+    parser.add_argument("kind", choices=("abstract", "model", "gds", "spef"))
     parser.add_argument("source")
     parser.add_argument("output")
     args = parser.parse_args()
-    {"abstract": abstract, "model": model, "gds": gds}[args.kind](args.source, args.output)
+    {"abstract": abstract, "model": model, "gds": gds, "spef": spef}[args.kind](args.source, args.output)
 
 
 if __name__ == "__main__":
