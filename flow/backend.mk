@@ -90,6 +90,16 @@ SIGNED_NETLIST = $(FINAL_DIR)/final.v
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
+# Edited copies of the kit's sequential views, whose ICG passes the clock
+# with test_mode and scan_en held at 1 (scripts/icg_views.py). The shift-mode
+# views, the clock report and the read-back read them.
+ICG_VIEWS_DIR = build/lib/icg
+ICG_VIEWS     = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(ICG_VIEWS_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(ICG_VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/icg_views.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/icg_views.py $< $@
+
 VIEW_RUN     = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_ODB=$(abspath $(SIGNED_ODB))
 VIEW_CORNERS = slow typ fast
 VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),btrx_$(corner).lib btrx_$(corner)_early.lib \
@@ -147,13 +157,6 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS) btrx_func.sdc btrx_shift.sdc btr
 # that pass the clock under case analysis, as sign-off's do. The two flow
 # sessions read the flow's own views and SDC, to show that the flow's timing
 # has a clock at every register.
-ICG_VIEWS_DIR = build/lib/icg
-ICG_VIEWS     = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(ICG_VIEWS_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-
-$(ICG_VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/icg_views.py
-	mkdir -p $(dir $@)
-	$(PYTHON) scripts/icg_views.py $< $@
-
 CLOCK_RUN = CLOCK_ODB=$(abspath $(SIGNED_ODB)) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
 
 .PHONY: clock-report
