@@ -7,13 +7,16 @@ PHONOLITE-BTRX Integration Notes
 ================================
 
 btrx is the Bluetooth EDR channel-extraction receiver of the combo chip, one
-flat ASAP7 block with 17 SRAM macros. It is handed over as release 1.0,
-commit 2fe44de, with its views in build/views/. Its layout is that of run 06
-(Run 06: Synthesis to GDS with the Run 05 Fixes), which a clean checkout of
-the release rebuilt byte for byte (Run 10: Release 1.0 From a Clean
-Checkout). Sign-off figures below come from the whole sign-off command on
+flat ASAP7 block with 17 SRAM macros. It is handed over as release 1.1,
+commit dd5b50a, with its views in build/views/. Its layout is that of run 06
+(Run 06: Synthesis to GDS with the Run 05 Fixes), which clean builds of
+releases 1.0 and 1.1 rebuilt byte for byte (Run 10: Release 1.0 From a
+Clean Checkout, and Run 11: Release 1.1, Timing Models Read Back). Release
+1.1 changes only the views stage, which now writes the timing models of
+section 6. Sign-off figures below come from the whole sign-off command on
 that layout at commit 2fe44de (Run 09: Closure Under the Frozen Limits,
-section 7), whose figures equal those recorded for run 06. Clock figures
+section 7), whose figures equal those recorded for run 06 and those of run
+11. Clock figures
 come from ``make clock-report`` on the same layout and commit. Every figure
 that rests on the macros' typical-only views is an estimate.
 
@@ -314,9 +317,12 @@ axi_* inputs and outputs        clk_cfg      850 ps            850 ps
 constraints/shift.sdc sets a delay of 0 on every functional port from that
 mode's mean arrival, so hold at each port was also checked with no delay
 outside the block, and it passed in both modes. The written SDC of the views
-names the reference pins: ``u_mixer.angle[26]$_SDFF_PP0_/CLK`` for clk_adc,
-``u_axi_regs.req_index[4]$_SDFFCE_PP0P_/CLK`` for clk_cfg and
-``u_retune.u_capture.slot_channel[11]$_SDFFE_PP0P_/CLK`` for clk_bt. The
+is read on the routed block with the slow corner's SPEF and names the
+reference pins that sign-off takes there:
+``u_mixer.g_rotate[6].y[7]$_SDFF_PP0_/CLK`` for clk_adc,
+``u_axi_regs.req_wdata[23]$_SDFFCE_PP0P_/CLK`` for clk_cfg and
+``u_retune.u_capture.drop_toggle$_SDFFE_PP0P_/CLK`` for clk_bt. In shift mode
+clk_adc counts from ``u_hb3.delay_q[103]$_SDFF_PP0_/CLK``. The
 resets, scan_in and scan_out have no budget and are bounded by the exceptions
 of section 5.3. test_mode and scan_en are held constant in each mode.
 
@@ -370,28 +376,116 @@ shift  from the three resets              10 ns, no clock     not       asynchro
 6 Timing model
 ==============
 
-The timing model is one Liberty file for each corner, written by the flow's
-views stage in a session of its own from the finished layout. Each session
-extracts that corner's SPEF and reads constraints/func.sdc with its
-set_driving_cell lines removed (build/views/func_model_<corner>.sdc), so that
-no driver is counted into the arcs and the top applies its own. There is no
-shift-mode model. The table lists the files.
+The timing model is written by the views stage from the finished layout, in
+one session for each corner and mode, and comes as two Liberty files: a late
+model for the setup side and an early model for the hold side. The table
+lists the files, all in build/views/.
 
-==============  ========  ==============  ===============================================
-File            Corner    Conditions      Written from
-==============  ========  ==============  ===============================================
-btrx_slow.lib   slow      0.63 V, 100 C   func_model_slow.sdc, btrx_slow.spef
-btrx_typ.lib    typical   0.70 V, 25 C    func_model_typ.sdc, btrx_typ.spef
-btrx_fast.lib   fast      0.77 V, 0 C     func_model_fast.sdc, btrx_fast.spef
-==============  ========  ==============  ===============================================
+==================================================  =====  =======  ==============
+Files (late, early)                                 Mode   Corner   Conditions
+==================================================  =====  =======  ==============
+btrx_slow.lib, btrx_slow_early.lib                  func   slow     0.63 V, 100 C
+btrx_typ.lib, btrx_typ_early.lib                    func   typical  0.70 V, 25 C
+btrx_fast.lib, btrx_fast_early.lib                  func   fast     0.77 V, 0 C
+btrx_shift_slow.lib, btrx_shift_slow_early.lib      shift  slow     0.63 V, 100 C
+btrx_shift_typ.lib, btrx_shift_typ_early.lib        shift  typical  0.70 V, 25 C
+btrx_shift_fast.lib, btrx_shift_fast_early.lib      shift  fast     0.77 V, 0 C
+==================================================  =====  =======  ==============
 
-The arcs are referenced to the clock ports, and times are in ps. The table
-gives what each port carries, which is the same in all three files.
+6.1 How the arcs are written
+----------------------------
+
+Each session reads the corner's SPEF and then the mode's SDC, in which the
+port driver and the port load are replaced. Every input is given the
+transition that BUFx2_ASAP7_75t_R produces into that port's own load and
+4 fF at the corner (build/views/work/port_transitions_<corner>.tcl), and no
+load is put on any pin. The arcs therefore hold no driver delay, the pin
+capacitances are the block's own, and the top adds its driver and its load.
+At the slow corner this transition is 91.7 ps at clk_adc, 121.4 ps at clk_bt,
+62.3 ps at clk_cfg and 32 to 41 ps at the converter inputs.
+
+write_timing_model sets the SDC's derates aside, so the tool's arcs are
+nominal. The session therefore times every port again, once with the
+block's derates (5% on cells and wires, 10% on the macros) and once without.
+scripts/model_views.py checks the second measurement against the tool's
+arcs, and every setup, hold and clock-to-output arc must agree within
+0.05 ps. It then writes both models from the first measurement. The table
+gives what each arc holds.
+
+==========================  =================================================  ===========================
+Arc                         Late model                                         Early model
+==========================  =================================================  ===========================
+setup                       late data path, less the early capture clock,      as the late model
+                            plus the register's setup
+hold                        late capture clock, less the early data path,      as the late model
+                            plus the register's hold
+clock to output             late arrival at the port                           early arrival at the port
+rst_cfg_n to axi outputs    nominal arc times 1.05                             nominal arc times 0.95
+max_clock_tree_path         late arrival at the reference register             as the late model
+min_clock_tree_path         early arrival at the reference register            as the late model
+==========================  =================================================  ===========================
+
+The combinational arcs from rst_cfg_n (the gating of the Block
+Specification, section 3.3) pass through standard cells only, which the SDC
+derates uniformly, so they are scaled rather than measured again.
+
+6.2 Reference arrival
+---------------------
+
+The port budgets of section 5.1 count from the clock arrival at the register
+nearest the mean (section 3.4). The model gives that register's early and
+late arrival, measured from the clock pin with the derates, as its minimum
+and maximum clock tree path. These are therefore not the earliest and latest
+sinks of the tree, which section 3.3 gives. The table gives the values of
+the func models, with the late arrival first.
+
+=========  ==================  ==================  ==================
+Clock      Slow (ps)           Typical (ps)        Fast (ps)
+=========  ==================  ==================  ==================
+clk_adc    250.77 / 215.29     186.26 / 159.19     150.01 / 129.11
+clk_bt     108.34 / 92.66      83.51 / 70.45       70.56 / 59.52
+clk_cfg    74.58 / 62.01       54.85 / 46.01       43.97 / 37.06
+=========  ==================  ==================  ==================
+
+In the shift models clk_adc also reaches the clk_d2 and clk_d4 registers, and
+its reference arrival is 268.85 / 225.76 ps at the slow corner. clk_bt and
+clk_cfg are the same as in func mode.
+
+6.3 Constraints at the top
+--------------------------
+
+A top that times btrx through the model must constrain it as follows.
+scripts/readback_model.tcl derives the top SDC from btrx_<mode>.sdc by these
+rules and nothing else.
+
+1. Read the kit's Liberty for both analyses, the late model with
+   ``read_liberty -max`` and the early model with ``read_liberty -min``.
+2. Keep the port clocks with their uncertainty, the port loads and drivers,
+   the case analysis and the exceptions on ports. Leave out clk_d2, clk_d4
+   and every command that names them.
+3. Give each budget that counts from a register inside the block twice, from
+   the model's clock pin (``-reference_pin u_btrx/<clock>``). An input delay
+   B becomes ``-max`` B + max_clock_tree_path and ``-min`` B +
+   min_clock_tree_path. An output delay B becomes ``-max`` B -
+   max_clock_tree_path and ``-min`` B - min_clock_tree_path.
+4. An output under a maximum delay (scan_out) keeps its ``-max`` budget
+   unchanged. OpenSTA times a maximum delay to an output from the clock edge
+   and ignores the output delay's reference pin, in the block and at the top
+   alike.
+5. Derate the top's own cells and wires with the block's 5% (early 0.95,
+   late 1.05, on cell and net delays), and exempt the model's cell with
+   ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_lib_cells */btrx]``,
+   whose arcs carry the derate already.
+
+6.4 Arcs by port
+----------------
+
+The table gives what each port carries, which is the same at every corner.
 
 ===========================================  ===============================================================
 Ports                                        Arcs
 ===========================================  ===============================================================
-clk_adc, clk_cfg, clk_bt                     minimum and maximum clock tree path
+clk_adc, clk_cfg, clk_bt                     minimum and maximum clock tree path (section 6.2)
 adc_i, adc_q, adc_valid                      setup and hold to clk_adc
 hop_strobe, hop_channel                      setup and hold to clk_bt
 axi_* inputs                                 setup and hold to clk_cfg, none on the unread axi_awaddr[1:0]
@@ -399,18 +493,69 @@ axi_* inputs                                 setup and hold to clk_cfg, none on 
 rst_adc_n, rst_cfg_n, rst_bt_n               setup to their own clock, no hold
 mdm_valid, mdm_i, mdm_q                      clock to output from clk_bt
 axi_* outputs                                clock to output from clk_cfg
-axi_awready, axi_wready, axi_bvalid,         also combinational from rst_cfg_n, the gating of the
-axi_arready, axi_rvalid                      Block Specification, section 3.3
-scan_in[4], scan_in[6], scan_in[7]           setup and hold to clk_adc, clk_cfg and clk_bt
-scan_out[3], scan_out[6], scan_out[7]        clock to output from clk_adc, clk_cfg and clk_bt
-other scan_in and scan_out bits              none, as their chains begin or end at a clk_d2 or clk_d4
-                                             register
-test_mode, scan_en                           none, held at 0
+axi_awready, axi_wready, axi_bvalid,         also combinational from rst_cfg_n
+axi_arready, axi_rvalid
+scan_in, func mode                           setup and hold on scan_in[4], [6] and [7], to clk_adc, clk_cfg
+                                             and clk_bt, and none on the others, whose chains begin at a
+                                             clk_d2 or clk_d4 register
+scan_out, func mode                          clock to output on scan_out[3], [6] and [7] only, for the same
+                                             reason
+scan_in, shift mode                          setup and hold on every bit to its chain's shift clock: [0] to
+                                             [5] to clk_adc, [6] to clk_cfg, [7] to clk_bt
+scan_out, shift mode                         clock to output on every bit from its chain's shift clock
+test_mode, scan_en                           none, held at 0 in func and at 1 in shift
 ===========================================  ===============================================================
 
-Every arc that passes through a macro rests on the macros' typical-only
-views, which stand in for every corner with a 10% derate, so it is an
-estimate.
+6.5 Limits of the model
+-----------------------
+
+The model holds where the top meets the assumptions below.
+
+- The top drives each port about as BUFx2_ASAP7_75t_R does. A slower edge at
+  a clock port slows the first stages of the tree, which the scalar arcs do
+  not follow.
+- The model's arcs carry the block's 5% derate. A top that runs another
+  derate applies it to its own cells only.
+- The func models hold test_mode and scan_en at 0 and the shift models at 1.
+  There is no model for capture.
+- write_timing_model writes arcs only to clocks that enter at a port, so a
+  path from a port to a clk_d2 or clk_d4 register, or from one to a port, has
+  no arc. In func mode these are the scan ports named in section 6.4, which
+  the block bounds by maximum delays of its own.
+- Every arc that passes through a macro rests on the macros' typical-only
+  views, which stand in for every corner with a 10% derate, so it is an
+  estimate.
+
+6.6 Read-back
+-------------
+
+``make views-readback`` times each model in a top of one btrx instance,
+constrained as in section 6.3, and compares the worst setup and hold slack
+of each port group, and of each port, with the block's own session on the
+routed database with the same SPEF. The model's slack must lie within 20 ps
+of the block's and never more than 5 ps above it. The table gives the
+largest difference per mode and corner from run 11, the model's slack less
+the block's.
+
+=====  =======  =======================  ===========================  =======
+Mode   Corner   Port groups (ps)         Ports (ps)                   Verdict
+=====  =======  =======================  ===========================  =======
+func   slow     +0.35 to +2.96           up to +3.12 (adc_i[5] hold)  pass
+func   typical  +0.21 to +1.77           up to +1.81                  pass
+func   fast     +0.09 to +1.19           up to +1.22                  pass
+shift  slow     +0.02 to +2.14           up to +3.17 (scan_in[3]      pass
+                                         hold)
+shift  typical  -0.29 to +1.45           up to +1.71                  pass
+shift  fast     -0.13 to +0.88           up to +1.32                  pass
+=====  =======  =======================  ===========================  =======
+
+The model reads at most 3.2 ps more slack than the block. At the worst
+converter input at SS (adc_i[3] setup, +2.15 ps) the largest part is the top's
+clock driver. The model gives each pin one capacitance, while the block's
+early analysis loads the driver with its pins' smaller early capacitance
+(10.82 fF against 11.63 fF at clk_adc), so the capturing edge reaches the
+model 2.2 ps later than it reaches the block's tree. Run 08's models, written
+from ideal port edges without derates, read up to 55.4 ps more.
 
 7 Test
 ======
@@ -460,7 +605,8 @@ LVS                                 the kit has no LVS deck, so the GDS metal wa
 Macros                              typical-only views, taken as black boxes by DRC and LVS, so
                                     every timing, power and IR figure through them is an estimate
 Power activity                      from a run without cell delays, so without glitch power
-Timing model                        func mode only, with no arc on ten scan ports (section 6)
+Timing model                        no model for capture, and no arc to the registers of the
+                                    divided clocks (section 6.5)
 Capture mode, ATPG                  no SDC and no patterns, the scan test shifts only
 Top level                           the abstract was placed and its 196 signal pins routed in an
                                     empty top (run 08), while the supply connection and flat
@@ -470,37 +616,26 @@ Top level                           the abstract was placed and its 196 signal p
 8.2 Views against the block
 ---------------------------
 
-Each view was read back with the tool an integrator would use (Run 08: Hand-off
-Views Read Back). The abstract placed in an empty top, and the detailed
-router reached all 196 signal pins with no violation, although global
-routing congests the cells along the notch edge where the converter pins
-lie inside the obstruction. The table lists where a view differs from the
-block's own figures.
+Each view was read back with the tool an integrator would use, first in run
+08 and again in run 11 with the models of section 6. The abstract placed in
+an empty top, and the detailed router reached all 196 signal pins with no
+violation, although global routing congests the cells along the notch edge
+where the converter pins lie inside the obstruction. Each corner's SPEF read
+into btrx.v alone annotates all 110,200 nets that have a driver and a load.
+The kit has one extraction rule set, so the three SPEF files hold the same
+parasitics and differ only in their date line.
+The table lists where a view differs from the block's own figures.
 
 ==============================  ===============================================================
 View                            Difference from the block
 ==============================  ===============================================================
-Timing model, input setup       the model reads 48 to 55 ps better at SS (25 to 29 at FF) on
-                                adc, hop and axi inputs, because it was written from ideal
-                                port edges with scalar arcs and counts from its insertion's
-                                midpoint, while the block counts from its reference register's
-                                late, derated arrival
-Timing model, converter hold    the model reads 24 to 39 ps better at the adc inputs
-Timing model, outputs           within 17 ps of the block at every corner
-Timing model, clock arrival     the views carry no mean clock arrival; the midpoint of the
-                                model's clock tree paths lies 17.8 ps below the block's mean at
-                                SS, and the clk_adc reference register of the views' SDC lies
-                                4.5 ps before it
+Timing model                    within the tolerances of section 6.6 at every port group and
+                                every port, in both modes and at all three corners
 GDS                             the 17 macro instances reference three cells that the file
                                 does not define, since the kit has no layout for them, so the
                                 chip's stream-out must supply the SRAM layouts
-Not read back                   the shift-mode SDC, the SPEF alone, the clock reports and the
-                                hold of the scan ports
+Not read back                   the clock reports
 ==============================  ===============================================================
-
-Until the model is written again, the port budgets of the block's SDC are
-the reference, and a top that times the inputs through the model must keep
-55 ps of setup and 39 ps of hold margin on them.
 
 8.3 Open items
 --------------
@@ -521,6 +656,4 @@ ECO stage                               scripted on the routed database and left
                                         signed off)
 Routing memory                          detailed routing needs about 35 GB, so a routing run needs the
                                         machine to itself
-Timing model                            the input arcs read up to 55 ps better than the block
-                                        (section 8.2), so ``make views-readback`` fails on them
 ======================================  ==============================================================

@@ -57,12 +57,18 @@ r10  2fe44de  release 1.0,      as r06               0              as r06      
               sign-off from                                                                     to r07's
               a fresh clone,
               SIGNOFF PASS
+r11  dd5b50a  release 1.1,      as r06; models       0              as r06;     0         pass  as r06; final.def
+              GDS, views read   within +3.2 ps of                   models                      identical to r10's
+              back and full     the block at every                  within
+              sign-off from     port, both modes                    +3.2 ps
+              a fresh clone,
+              SIGNOFF PASS
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
 r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst,
-r09_closure.rst and r10_release.rst. RTL freeze is declared at
-commit e58d6f4, the RTL of runs 04 to 10. The WNS of runs 05 to 07 is from
+r09_closure.rst, r10_release.rst and r11_release.rst. RTL freeze is
+declared at commit e58d6f4, the RTL of runs 04 to 11. The WNS of runs 05 to 07 is from
 the extracted layout at the slow corner (flow/finish.tcl); the hold of runs
 06 and 07 is sign-off's.

@@ -32,29 +32,40 @@ the slow, typical and fast corners:
 
     SIGNOFF PASS btrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-It passed with `--release` at commit acb4b26 and from `make signoff` at
-commit 2fe44de (runs/r09_closure.rst), with the locked limits and the record
+It passed with `--release` at commits acb4b26 and dd5b50a and from `make
+signoff` at commits 2fe44de and dd5b50a (runs/r09_closure.rst,
+runs/r11_release.rst), with the locked limits and the record
 (runs/signoff.csv) compared, and the goals check listing the die's 40,033
 um2. Both pending lists are empty, so no signoff/pending or tb/pending file
 exists.
 
-**Release 1.0 is commit 2fe44de.** Run 10 (runs/r10_release.rst) ran one
-`make signoff` in a fresh clone of it with an empty build folder. In 3 h 31
-min it rebuilt the same layout (final.def identical byte for byte, the GDS
-identical in KLayout's comparison, every view identical), passed every own
-check and gave SIGNOFF PASS with every sign-off figure but the simulation
-time equal to those in the table below. Later commits change only documents, run records and the
-read-back of the views with its include in the Makefile. The local tag
-release-1.0 marks the commit.
+**Release 1.1 is commit dd5b50a.** It keeps the layout of release 1.0 and
+hands off timing models that a chip top can trust: a late and an early
+Liberty model for each corner in func and in shift mode, written with the
+block's derates, the port driver's transition and the arrival that the port
+budgets count from. Through the models, every port group and every port
+reads within +3.2 ps of the block's own slack in both modes at all three
+corners, against up to +55.4 ps in run 08, and `make views-readback` passes.
+Run 11 (runs/r11_release.rst) rebuilt the layout from an empty build folder
+in a clone of dfc804f (final.def identical byte for byte to run 10's),
+stopped at the shift-mode models on a rule that dd5b50a fixes, and went on
+at dd5b50a from the views without redoing any layout stage. Its `make
+signoff` gave SIGNOFF PASS with all 104 sign-off figures but the simulation
+time equal to run 10's, and `signoff run --release` passed at dd5b50a on its
+build. A fresh clone of dd5b50a itself was not run to the end. The local
+tag release-1.1 marks the commit.
 
-**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 10.
+**Release 1.0 is commit 2fe44de** (runs/r10_release.rst, local tag
+release-1.0), with the same layout and the earlier timing models.
+
+**RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 11.
 None of the later runs called for an RTL change. Coverage is part of CI
 (`make function-ci`).
 
 The table gives each target of the statement of work against its measured
 result. Every figure was measured on the layout of run 06, which runs 07
 and 10 rebuilt identically; the run column names the run record and the
-commit of the measurement. Run 10 repeated every figure at the same commit.
+commit of the measurement. Runs 10 and 11 repeated every figure.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -82,7 +93,7 @@ commit of the measurement. Run 10 repeated every figure at the same commit.
 | Routing, antenna, DRC, LVS | clean | pass, no overflow; the kit has no antenna rules, DRC on 87 of 435 windows | sign-off, r09 at 2fe44de | met |
 | Scan shift, 8 chains | every chain shifts | pass (6 x 858, 96, 61 flops) | make scan-shift, r09 at 2fe44de | met |
 | Four-state outputs after reset | no X | pass | make xstate, r09 at 2fe44de | met |
-| Hand-off views read back | as the block | abstract and GDS pass; timing model up to 55 ps optimistic at inputs | make views-readback, r08 at 88ad1d2 | open |
+| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS and SPEF pass; models within +3.2 ps at every port, func and shift, three corners | make views-readback, r11 at dd5b50a | met |
 | CI time | 20 minutes | 14.2 minutes in a fresh clone, beside two flow jobs | .ci/run, r09 at 2fe44de | met |
 
 Figures that rest on the macros' typical-only views (power, IR drop and any
@@ -92,12 +103,6 @@ stock blocks also break were not judged, as the sign-off command sets out.
 
 ## Open items
 
-- **Timing model:** `make views-readback` fails on it. The model reads 25
-  to 55 ps better than the block at every input setup, and 24 to 39 ps
-  better at the converter's input hold, since it was written from ideal
-  port edges and cannot count from the block's reference registers
-  (runs/r08_views_readback.rst). The integration notes give the margin a
-  top must keep until the views are written again.
 - **Macro layouts:** the GDS places the 17 SRAM macros as references to
   cells that it does not define, since the kit has no layout for them. The
   read-back names them as black boxes, and the chip's stream-out must supply
@@ -156,9 +161,9 @@ routability-driven passes only move cells and change nothing that CI judges.
 The timing-driven placement is built by `make signoff`.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the hand-off
-views (`make views`: GDS, LEF abstract of the L-shaped block, Liberty and
-SPEF for the slow, typical and fast corners, each written in a session of
-its own from an SDC without set_driving_cell, the netlist and the SDC of
+views (`make views`: GDS, LEF abstract of the L-shaped block, SPEF and a
+late and an early Liberty model of each mode for the slow, typical and fast
+corners, each written in a session of its own, the netlist and the SDC of
 both modes, with the clock reports), runs the own checks (`make checks`:
 clock report, SLVT share, hold buffers at macro inputs, floorplan
 utilization, scan shift, hop latency, four-state simulation, floorplan) and
@@ -167,7 +172,11 @@ each of them on its broken input (`make checks-bad`), and then the whole
 threads from an empty build folder, 2 h 27 min of it in the stages to GDS.
 build/ may be a link to a folder outside the checkout.
 
-`make views-readback` reads the views back with OpenROAD, sta and KLayout,
-and `make views-readback-bad` runs each of those checks on a broken view.
+`make views-readback` reads the views back with OpenROAD, sta and KLayout:
+the abstract placed and routed in an empty top, the GDS, each SPEF in the
+netlist alone, and each timing model in a top constrained as the
+integration notes prescribe, compared port by port with the block's own
+timing. `make views-readback-bad` runs each of those checks on a broken
+view.
 `make picture` draws runs/floorplan.png and the routed picture. The
 integration notes for the chip are in doc/integration.rst.
