@@ -103,6 +103,14 @@ stock blocks also break were not judged, as the sign-off command sets out.
 
 ## Open items
 
+- **Release 1.1 run:** the layout of run 11 was built in a fresh clone of
+  dfc804f, and `make signoff` went on at dd5b50a from the views. A fresh
+  clone of dd5b50a was started and stopped during global placement, so the
+  single clean run of the release commit itself is still to be made.
+- **Timing model limits:** the models hold for a top that drives the ports
+  about as BUFx2_ASAP7_75t_R does. There is no model for capture, and no arc
+  to a clk_d2 or clk_d4 register, since write_timing_model writes arcs only
+  to clocks that enter at a port (integration notes, section 6.5).
 - **Macro layouts:** the GDS places the 17 SRAM macros as references to
   cells that it does not define, since the kit has no layout for them. The
   read-back names them as black boxes, and the chip's stream-out must supply
