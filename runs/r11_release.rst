@@ -271,6 +271,9 @@ peak):
 All 104 figures of both sign-off runs equal those of run 10, except the RTL
 simulation time.
 
+``.ci/run`` passed in a fresh clone of 488dc7c, the commit of this record,
+with an empty HOME and nothing else on the machine, in 12 min 31 s.
+
 6 Not run or not met
 ====================
 

@@ -94,7 +94,7 @@ commit of the measurement. Runs 10 and 11 repeated every figure.
 | Scan shift, 8 chains | every chain shifts | pass (6 x 858, 96, 61 flops) | make scan-shift, r09 at 2fe44de | met |
 | Four-state outputs after reset | no X | pass | make xstate, r09 at 2fe44de | met |
 | Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS and SPEF pass; models within +3.2 ps at every port, func and shift, three corners | make views-readback, r11 at dd5b50a | met |
-| CI time | 20 minutes | 14.2 minutes in a fresh clone, beside two flow jobs | .ci/run, r09 at 2fe44de | met |
+| CI time | 20 minutes | 12.5 minutes in a fresh clone with an empty HOME, alone on the machine | .ci/run, r11 at 488dc7c | met |
 
 Figures that rest on the macros' typical-only views (power, IR drop and any
 path through a macro, such as the worst hold at FF) are estimates. The DRC
