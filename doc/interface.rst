@@ -83,13 +83,20 @@ numbered from the end of a reset as the specification gives (section 3.2).
 ==========================
 
 A hop request is hop_strobe high for one clk_bt cycle with hop_channel valid.
-Two requests may be outstanding. A strobe that finds both slots pending is
-dropped and counted in HOP_STATUS. A strobe while the clk_d4 side is in reset
-is ignored. The new channel's increment reaches the mixer at most
-1 clk_bt + 4.25 clk_d4 cycles after the clk_bt edge at which hop_strobe is
-raised, or 1 clk_bt + 5.25 clk_d4 for the second of two queued requests.
-Channel numbers 79 to 127 cannot be requested, as hop_channel has 7 bits and
-selects tuning words 0 to 127 directly.
+Two requests may be outstanding. The new channel's increment reaches the mixer
+at most 1 clk_bt + 4.25 clk_d4 cycles after the clk_bt edge at which
+hop_strobe is raised, or 1 clk_bt + 5.25 clk_d4 for the second of two queued
+requests.
+
+A strobe that finds both slots pending is dropped. A strobe with hop_channel
+above 78 is refused, because the tuning words and canceller weights of
+channels 79 to 127 may never have been written. A dropped or refused strobe
+takes no slot, starts no tuning table read and changes no landing. It is
+counted in HOP_STATUS[23:16], once even when both causes apply. A strobe while
+the clk_d4 side is in reset is ignored and is not counted. Because rst_bt_n
+reaches both the capture and the count through synchronizers (specification,
+section 3.3), a dropped or refused strobe at the first clk_bt edge after
+rst_bt_n is asserted is counted, and one at the second edge may or may not be.
 
 mdm_valid is high for one clk_bt cycle with each output sample on mdm_i and
 mdm_q. Samples leave in order, none is repeated, and consecutive mdm_valid
@@ -169,7 +176,8 @@ STATUS         1         BUSY, an access to a clk_d4 register in progress
 HOP_STATUS     6:0       channel of the last landing
 HOP_STATUS     7         LOADED, a channel has landed since reset
 HOP_STATUS     15:8      landings since reset, wraps
-HOP_STATUS     23:16     strobes dropped with both slots pending, wraps
+HOP_STATUS     23:16     strobes dropped with both slots pending or refused for a
+                         channel above 78 (section 3), wraps
 HOP_STATUS     25:24     tag of the last landing
 =============  ========  ================================================================
 
@@ -237,3 +245,16 @@ every access other than to ID and STATUS ends with SLVERR without reaching
 clk_d4. CORE_RESET follows the clk_d4 reset through a two-stage synchronizer,
 so it rises within three clk_cfg cycles of the clk_d4 reset and falls within
 three clk_cfg cycles of its end.
+
+5 Revisions
+===========
+
+The releases of this document are listed below.
+
+=======  ======================================================================
+Release  Change
+=======  ======================================================================
+1.1      the document as signed off
+1.2      ECO 1, hop strobes for channels 79 to 127 are refused and counted with
+         the dropped strobes (sections 3 and 4.3)
+=======  ======================================================================

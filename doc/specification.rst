@@ -95,7 +95,7 @@ Crossing                   Kind            Rule
 =========================  ==============  ====================================================
 hop request, 2 slots       toggle + data   channel held until the slot is acknowledged
 hop acknowledge, 2 slots   toggle          returns each slot to the clk_bt side
-dropped strobe             toggle          counted on the clk_d4 side
+dropped or refused strobe  toggle          counted on the clk_d4 side
 output FIFO                Gray pointers   8 entries of 32 bits in flip-flops
 register request           toggle + data   address, data and strobes held until acknowledged
 register acknowledge       toggle + data   read data and response held until the next request
@@ -541,7 +541,8 @@ window (interface specification, section 4).
 
 The tuning word of channel k is at address k. Bits [31:0] hold the phase
 increment, bits [34:32] the coefficient set and bits [63:35] the Farrow step.
-Addresses 79 to 127 may be written and read but no hop selects them.
+Addresses 79 to 127 may be written and read but no hop selects them, because
+hop capture refuses those channels (section 6.1).
 
 6 Retune
 ========
@@ -551,13 +552,21 @@ Addresses 79 to 127 may be written and read but no hop selects them.
 
 The modem raises hop_strobe for one clk_bt cycle with hop_channel valid. The
 clk_bt side has two request slots, used in turn. A strobe is taken into the
-next slot if that slot is free: the channel number is stored in the slot and
-the slot's request toggle changes. A strobe that finds the next slot still
-pending is dropped, and the drop toggle changes so that the clk_d4 side counts
-it. A strobe is also ignored while the clk_d4 side is in reset as seen by the
-clk_bt side. A slot becomes free when its acknowledge toggle, synchronized back
-into clk_bt, equals its request toggle. The spacing between strobes is free,
-with at most two outstanding and a third dropped.
+next slot if that slot is free and hop_channel is 78 or below. The channel
+number is then stored in the slot and the slot's request toggle changes. A slot
+becomes free when its acknowledge toggle, synchronized back into clk_bt,
+equals its request toggle. The spacing between strobes is free, with at most
+two outstanding and a third dropped.
+
+A strobe that finds the next slot still pending is dropped. A strobe with
+hop_channel above 78 is refused. The tuning words and weights of channels 79 to
+127 may never have been written, and after power-up they hold whatever the
+macros contain. A dropped or refused strobe leaves both slots and the choice of
+the next slot unchanged, so it starts no tuning read and changes no landing. It
+changes the drop toggle once, also when both causes apply, and the clk_d4 side
+counts it in HOP_STATUS bits [23:16] (interface specification, section 4.3). A
+strobe is ignored, and not counted, while the clk_d4 side is in reset as seen
+by the clk_bt side.
 
 6.2 Tuning read and landing
 ---------------------------
@@ -711,3 +720,16 @@ clk_cfg registers and one the clk_bt registers. Synchronizer stages and the
 reset synchronizer and stretch counter flip-flops are not in any chain, and no
 chain ends on a synchronizer's first stage. SDFHx1 has only an inverted
 output, so each chain inverts at every stage, and the shift test allows for it.
+
+12 Revisions
+============
+
+The releases of this document are listed below.
+
+=======  ======================================================================
+Release  Change
+=======  ======================================================================
+1.1      the document as signed off
+1.2      ECO 1, hop strobes for channels 79 to 127 are refused and counted with
+         the dropped strobes (sections 2.4, 5 and 6.1)
+=======  ======================================================================

@@ -538,11 +538,15 @@ def first_bt_after(time):
     return edge
 
 
+LAST_CHANNEL = 78
+
+
 @dataclass
 class Hop:
     edge: int
     channel: int
     taken: bool = False
+    refused: bool = False
     slot: int = None
     issue: int = None
     stamp: int = None
@@ -553,7 +557,8 @@ def retune_timing(hops, farrow_delay=FARROW_DELAY):
     """Hops [(clk_bt edge, channel)] under the bench clock plan -> list of Hop.
 
     A taken hop gets the clk_d4 cycle of its tuning read, its landing stamp L
-    and its epoch.  A dropped hop keeps taken = False.
+    and its epoch.  A hop that finds its slot pending keeps taken = False, and
+    one whose channel is above LAST_CHANNEL also gets refused = True.
     """
     result = []
     free_from = [0, 0]
@@ -574,6 +579,9 @@ def retune_timing(hops, farrow_delay=FARROW_DELAY):
             raise ValueError(f"hop at clk_bt edge {edge} comes before the standard start ends")
 
         # hop capture
+        if channel > LAST_CHANNEL:
+            hop.refused = True
+            continue
         slot = next_slot
         if edge < free_from[slot]:
             continue
@@ -600,6 +608,17 @@ def retune_timing(hops, farrow_delay=FARROW_DELAY):
         acknowledge = adc_time(d4_edge(cycle + 1))
         free_from[slot] = first_bt_after(acknowledge) + 2
     return result
+
+
+def hop_status(timing):
+    """HOP_STATUS once every hop from retune_timing has landed or been counted."""
+    landed = [hop for hop in timing if hop.taken]
+    counted = len(timing) - len(landed)
+    status = ((counted & 0xFF) << 16) | ((len(landed) & 0xFF) << 8)
+    if landed:
+        last = landed[-1]
+        status |= ((last.epoch & 3) << 24) | (1 << 7) | last.channel
+    return status
 
 
 def landing_stamp(edge):

@@ -219,6 +219,43 @@ def test_queued_and_dropped_strobes():
         assert landing - model.bt_time(edge + 1) <= 5.25 * D4_PS
 
 
+def test_channel_limit():
+    for channel, taken in ((78, True), (79, False), (127, False)):
+        hop = model.retune_timing([(200, channel)])[0]
+        assert hop.taken == taken and hop.refused != taken
+        status = model.hop_status([hop])
+        if taken:
+            assert hop.stamp == model.landing_stamp(200)
+            assert status == (1 << 24) | (1 << 8) | (1 << 7) | 78
+        else:
+            assert hop.slot is None and hop.issue is None and hop.stamp is None
+            assert status == 1 << 16
+
+
+def test_refused_strobe_beside_accepted():
+    for edge in range(100, 140):
+        plain = model.retune_timing([(edge, 17), (edge + 2, 42)])
+        mixed = model.retune_timing([(edge, 17), (edge + 1, 100), (edge + 2, 42)])
+        assert mixed[1].refused and not mixed[1].taken
+        kept = [(hop.taken, hop.slot, hop.issue, hop.stamp, hop.epoch) for hop in (mixed[0], mixed[2])]
+        assert kept == [(hop.taken, hop.slot, hop.issue, hop.stamp, hop.epoch) for hop in plain]
+        assert model.hop_status(mixed) == model.hop_status(plain) + (1 << 16)
+
+
+def test_refused_strobe_with_both_slots_pending():
+    for edge in range(100, 140):
+        first, second, third = model.retune_timing([(edge, 1), (edge + 1, 2), (edge + 2, 127)])
+        assert first.taken and second.taken
+        assert third.refused and not third.taken
+        assert (model.hop_status([first, second, third]) >> 16) & 0xFF == 1
+
+
+def test_hop_status_of_hops_case():
+    _, _, timing = gen_cases.build("hops")
+    assert not any(hop.refused for hop in timing)
+    assert model.hop_status(timing) == (2 << 24) | (1 << 16) | (6 << 8) | (1 << 7) | gen_cases.CHANNEL_B
+
+
 def test_fourth_tag_waits_for_farrow():
     hops = model.retune_timing([(300 + 3 * k, k) for k in range(4)], farrow_delay=161)
     assert [hop.epoch for hop in hops] == [1, 2, 3, 4]
