@@ -386,7 +386,8 @@ reading below.
 The items below are not checked by these benches.
 
 #. Scan shift, test_mode and scan_en, which the shift simulation covers.
-#. hop_channel 79 to 127, whose outcome the specifications do not give.
+#. hop_channel 79 to 127 in the frozen bench. Release 1.2 gives their outcome,
+   and the ECO 1 bench of section 12 checks it.
 #. FIFO_DROPS above zero, since the FIFO cannot fill with a step of at least
    1.0 and the read side never stalls.
 #. BK_POWER and BK_OFFSET with signal, other than through the words.
@@ -405,3 +406,51 @@ The items below are not checked by these benches.
 The commands are given in the Testbenches README. The testbench runs under
 ``signoff run signoff/btrx.toml --only design,bench``, or built directly with
 Verilator, and the own tests run with Verilator and Icarus.
+
+12 ECO 1 bench
+==============
+
+Release 1.2 refuses hop strobes for channels 79 to 127 (specification,
+section 6.1). The frozen testbench is kept, and eco/eco1_tb.patch adds one
+run to it, which eco/eco1_design.json lists after the eight runs of section 4.
+``make eco1-src`` applies the patches to a copy of rtl/ and tb/ in
+build/eco1/src, and ``signoff run signoff/btrx_eco1.toml`` runs the bench on
+the patched RTL and on the ECO's netlist. The run is given in the table below.
+
+==========================  =========  ===============================================================
+Run                         Time (s)   Content
+==========================  =========  ===============================================================
++test=refused_hops          0.3 to     channel 78 taken and 79 and 127 refused alone at eight
+                            0.5        clk_d4 phases, every channel from 79 to 127 on successive
+                                       edges, refused and legal strobes back to back in both
+                                       orders and a refused one between two legal ones, a refused
+                                       strobe and a dropped one with both slots pending, refused
+                                       strobes around rst_bt_n and rst_adc_n and at the first
+                                       clk_bt edges after each, LAND_STAMP and the whole
+                                       HOP_STATUS after every group
+==========================  =========  ===============================================================
+
+eco/eco1_unit_tb.patch moves the unit bench of retune (tb/unit/retune_tb.sv)
+from channels 80 to 104 to channels 21 to 34 and 55, and adds refused strobes
+alone, between two accepted ones and with both slots pending. Its checks count
+the request toggles, the tuning reads and the drop toggle changes against the
+strobes taken and refused. ``make eco1-units`` runs the crossing unit benches
+from the patched copy.
+
+Both benches were written from the interface specification, section 3, and the
+specification, section 6.1, and were seen to fail on the frozen RTL. The top
+bench gave ``BENCH FAIL: 40 errors in test refused_hops``, the first being a
+refused strobe that landed. The unit bench gave 36 errors in each retune run.
+The results on the patched RTL and on the ECO's netlist are in the run record
+of release 1.2.
+
+The bench has the following known gaps:
+
+#. A refused strobe that overwrote the channel held in a pending slot could not
+   be seen at the ports, since a slot's channel is read within one clk_bt
+   cycle. The unit bench reads the slot toggles, not the held channels.
+#. HOP_STATUS bits [23:16] count dropped and refused strobes together, as the
+   interface specification gives, so no test tells the two causes apart in
+   that field. The unit bench counts the drop toggle against each cause.
+#. After rst_bt_n ends, strobes were first taken at clk_bt edge 21, the upper
+   end of the window (17 to 21) that reset_sweep_hop accepts.
