@@ -90,6 +90,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/picture.mk
 include flow/readback.mk
+include eco/eco1.mk
 SCAN_NETLIST = $(SIGNED_NETLIST)
 include tb/scan/scan.mk
 
@@ -104,15 +105,18 @@ early: build/flow/results/place_global_ci.odb
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow ci-rtl
 
-ci-rtl: model-test units function-ci hop-latency xstate
+ci-rtl: model-test units function-ci hop-latency xstate eco1-bench eco1-units
 ci-flow: flow-ci early check-floorplan
 
 # The project's own checks, and each of them on its broken input
-checks: own-checks scan-shift hop-latency xstate check-floorplan-placed
-checks-bad: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad
+checks: own-checks scan-shift hop-latency xstate check-floorplan-placed macro-hold eco1-hop-latency eco1-units
+checks-bad: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad macro-hold-bad
 
-signoff: $(SIGNED_ODB) $(SIGNED_GDS) views units checks checks-bad
+# The frozen layout and ECO 1's layout are signed off one after the other.
+signoff: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds $(SIGNED_ODB) $(SIGNED_GDS) $(ECO1_FLOW)/synth.v \
+         views units checks checks-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out build/signoff_eco1
 
 clean:
 	rm -rf build/*

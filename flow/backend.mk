@@ -1,11 +1,10 @@
 # ==============================================================================
-# flow/backend.mk : clock tree to GDS, ECO, views and own checks
+# flow/backend.mk : clock tree to GDS, views and own checks
 # ==============================================================================
 # Included by the Makefile after flow/flow.mk, whose FLOW_BUILD, ORFS,
 # FLOW_TIME and FLOW_COMMON it uses.
 
 FINAL_DIR      = $(FLOW_BUILD)/results
-ECO_DIR        = $(FLOW_BUILD)/eco
 VIEWS_DIR      = build/views
 KLAYOUT_DIR    = $(FLOW_BUILD)/klayout
 OWN_CHECK      = openroad -no_init -no_splash -threads 1 -exit
@@ -63,29 +62,13 @@ route:  $(FLOW_BUILD)/route.odb
 finish: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds
 
 # ------------------------------------------------------------------------------
-# ECO
+# Hand-off layout
 # ------------------------------------------------------------------------------
-# ECO_LIST names a file of "setup PIN" or "hold PIN" lines.
-ECO_LIST ?= flow/eco.list
-$(ECO_DIR)/eco.odb: $(FINAL_DIR)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_LIST)
-	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_LIST=$(ECO_LIST)
-
-$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
-	$(FLOW_TIME) $(ORFS) do-klayout_tech do-klayout \
-	    OBJECTS_DIR=$(abspath $(ECO_DIR)/klayout) RESULTS_DIR=$(abspath $(ECO_DIR))
-	$(FLOW_TIME) $(ORFS) do-gds-merged-btrx -f flow/backend.mk \
-	    OBJECTS_DIR=$(abspath $(ECO_DIR)/klayout) GDS_DEF=$(abspath $(ECO_DIR)/eco.def) GDS_OUT=$(abspath $@)
-
-.PHONY: eco
-eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds
-
-$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
-
-# The finished layout is the one signed off and handed over, since the ECO's
-# detailed route broke connectivity in run 05 (runs/r05_first_full_pass.rst).
-SIGNED_ODB     = $(FINAL_DIR)/final.odb
-SIGNED_GDS     = $(FINAL_DIR)/final.gds
-SIGNED_NETLIST = $(FINAL_DIR)/final.v
+# ECO 1's layout (eco/eco1.mk), made on the finished one, is handed over.
+SIGNED_ODB     = build/eco1/eco.odb
+SIGNED_GDS     = build/eco1/eco.gds
+SIGNED_DEF     = build/eco1/eco.def
+SIGNED_NETLIST = build/eco1/eco.v
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -622,6 +622,28 @@ foreach entry $entries {
   set y [expr {$y + $entry_line}]
 }
 
+# ------------------------------------------------------------------------------
+# Marked cells
+# ------------------------------------------------------------------------------
+# PICTURE_MARKS may give pairs of instance pattern and colour, drawn as rings
+# over the rest (the cells that an ECO added, say).
+if {[info exists ::env(PICTURE_MARKS)]} {
+  foreach {pattern color} $::env(PICTURE_MARKS) {
+    set marked 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set box [$inst getBBox]
+      set x [px [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]]
+      set y [py [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]]
+      draw "fill none stroke $color stroke-width 2"
+      draw "circle [point $x $y] [point [expr {$x + 6}] $y]"
+      incr marked
+    }
+    if {!$marked} { error "no instance matches $pattern" }
+    puts "Marked $marked instances of $pattern"
+  }
+}
+
 set file [open $::env(PICTURE_MVG) w]
 puts $file [join $mvg "\n"]
 close $file

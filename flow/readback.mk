@@ -1,7 +1,7 @@
 # ==============================================================================
 # flow/readback.mk : hand-off views read back as an integrator would
 # ==============================================================================
-# Included by the Makefile after flow/backend.mk, whose VIEWS_DIR, FINAL_DIR,
+# Included by the Makefile after flow/backend.mk, whose VIEWS_DIR, SIGNED_DEF,
 # SIGNED_ODB, ORFS and ORFS_RUN it uses.
 
 READBACK_DIR     = build/readback
@@ -11,7 +11,7 @@ READBACK_MODES   = func shift
 READBACK_MACROS  = 17
 READBACK_PYTHON  = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 READBACK_RUN     = $(ORFS_RUN) NUM_CORES=4
-READBACK_DEF     = $(FINAL_DIR)/final.def
+READBACK_DEF     = $(SIGNED_DEF)
 READBACK_VIEWS   = $(addprefix $(VIEWS_DIR)/,btrx.lef btrx.v btrx.gds btrx_func.sdc btrx_shift.sdc $(VIEW_MODELS) \
                    $(foreach corner,$(READBACK_CORNERS),btrx_$(corner).spef))
 
