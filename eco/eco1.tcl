@@ -226,7 +226,9 @@ foreach inst $added {
 }
 close $file
 set crossing [dict create]
-foreach name [exec python3 scripts/eco_crossing_nets.py $::env(ECO1_START_DEF) $boxes_file] {
+# Names are taken line by line, since a Tcl list would drop their escapes.
+set names [exec python3 scripts/eco_crossing_nets.py $::env(ECO1_START_DEF) $boxes_file]
+foreach name [split [string trim $names] "\n"] {
   if {[dict exists $touched $name]} continue
   set net [$block findNet $name]
   if {$net eq "NULL"} { fail "no net $name of the start DEF" }
