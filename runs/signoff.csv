@@ -13,3 +13,17 @@ btrx,setup_slack_ns,0.024236
 btrx,synth_cells,110032
 btrx,timed_endpoints,23415
 btrx,wire_length_um,492043
+btrx_eco1,bench_d4_cycles_per_output,33.1811
+btrx_eco1,cell_area_um2,13632.1
+btrx_eco1,core_area_um2,39576
+btrx_eco1,die_area_um2,40033.2
+btrx_eco1,excepted_endpoints,1323
+btrx_eco1,exceptions,38
+btrx_eco1,hold_slack_ns,0.008104
+btrx_eco1,max_delays_ns,31.4007
+btrx_eco1,period_ns,0.941176
+btrx_eco1,power_mw,59.5756
+btrx_eco1,setup_slack_ns,0.024236
+btrx_eco1,synth_cells,109397
+btrx_eco1,timed_endpoints,23415
+btrx_eco1,wire_length_um,492088

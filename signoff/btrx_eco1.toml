@@ -19,8 +19,7 @@ gds   = "build/eco1/eco.gds"
 [frozen]
 start  = "build/flow/results/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "ECO 1 is made on the signed-off routed layout of release 1.1, and only filler cells give way to its new cells"
+reason = "ECO 1 is made on the signed-off routed layout of release 1.1"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -124,18 +123,16 @@ reason = "read data and response are held from the acknowledge toggle until the 
 # Goals of the ECO
 # -----------------------------------------------------------------------------
 # Five gates for the channel limit and one delay cell at each of the 15
-# macro inputs of eco/eco1_hold.list. Filler cells that give way to them,
-# and the new fillers in the rest of each gap, may be counted as well.
+# macro inputs of eco/eco1_hold.list, and nothing else
 [[goal]]
 figure = "cells_added"
-max    = 80
+max    = 20
 
-# Only filler cells give way to the new cells.
+# No cell of the signed-off layout is removed, moved or resized.
 [[goal]]
 figure = "cells_removed"
-max    = 60
+max    = 0
 
-# No cell of the signed-off layout is moved or resized.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -144,9 +141,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The 44 nets on new cells, about 25 kept nets whose M1 or M2 wires cross a
-# new cell, and the nets that the router's last two iterations rework at
-# markers beside them.
+# The stage routes the 44 nets on new cells and the kept nets whose M1 or M2
+# wires cross a new cell (22 in run 12), and the router's last two iterations
+# may rework a few neighbours at their markers.
 [[goal]]
 figure = "nets_rerouted"
-max    = 150
+max    = 100
