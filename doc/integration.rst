@@ -7,18 +7,21 @@ PHONOLITE-BTRX Integration Notes
 ================================
 
 btrx is the Bluetooth EDR channel-extraction receiver of the combo chip, one
-flat ASAP7 block with 17 SRAM macros. It is handed over as release 1.1,
-commit dd5b50a, with its views in build/views/. Its layout is that of run 06
-(Run 06: Synthesis to GDS with the Run 05 Fixes), which clean builds of
-releases 1.0 and 1.1 rebuilt byte for byte (Run 10: Release 1.0 From a
-Clean Checkout, and Run 11: Release 1.1, Timing Models Read Back). Release
-1.1 changes only the views stage, which now writes the timing models of
-section 6. Sign-off figures below come from the whole sign-off command on
-that layout at commit 2fe44de (Run 09: Closure Under the Frozen Limits,
-section 7), whose figures equal those recorded for run 06 and those of run
-11. Clock figures
-come from ``make clock-report`` on the same layout and commit. Every figure
-that rests on the macros' typical-only views is an estimate.
+flat ASAP7 block with 17 SRAM macros. It is handed over as release 1.2, with
+its views in build/views/. Release 1.2 is ECO 1 on the layout of releases 1.0
+and 1.1, which is that of run 06 (Run 06: Synthesis to GDS with the Run 05
+Fixes), rebuilt byte for byte by every clean build since. ECO 1 refuses hop
+strobes for channels 79 to 127 (interface specification, section 3) and
+raises the hold slack at every macro input to at least 12 ps at the fast
+corner (Run 12: Release 1.2, ECO 1 on the Signed-Off Layout). It adds 20
+cells and reroutes 66 nets, and moves, resizes or removes no other cell, so
+the outline, pins, macros, grid and clock tree below are those of run 06, and
+the views are written from the ECO's layout. Figures of sections 1 to 5 and 7
+come from the whole sign-off command on the layout of run 06 at commit
+2fe44de (Run 09: Closure Under the Frozen Limits, section 7), and clock
+figures from ``make clock-report`` on the same layout; run 12's record gives
+the ECO layout's figures beside them. Every figure that rests on the macros'
+typical-only views is an estimate.
 
 1 Outline and pins
 ==================
@@ -617,11 +620,13 @@ Top level                           the abstract was placed and its 196 signal p
 ---------------------------
 
 Each view was read back with the tool an integrator would use, first in run
-08 and again in run 11 with the models of section 6. The abstract placed in
-an empty top, and the detailed router reached all 196 signal pins with no
-violation, although global routing congests the cells along the notch edge
-where the converter pins lie inside the obstruction. Each corner's SPEF read
-into btrx.v alone annotates all 110,200 nets that have a driver and a load.
+08, again in run 11 with the models of section 6, and in run 12 from the
+ECO's layout, where the models read within +3.54 ps of the block at every
+port. The abstract placed in an empty top, and the detailed router reached
+all 196 signal pins with no violation, although global routing congests the
+cells along the notch edge where the converter pins lie inside the
+obstruction. Each corner's SPEF of the ECO's layout, read into btrx.v alone,
+annotates all 110,220 nets that have a driver and a load.
 The kit has one extraction rule set, so the three SPEF files hold the same
 parasitics and differ only in their date line.
 The table lists where a view differs from the block's own figures.
@@ -645,15 +650,15 @@ The project's open items are listed below.
 ======================================  ==============================================================
 Item                                    State
 ======================================  ==============================================================
-Hold at the fast corner                 +5.5 ps into a weight macro whose timing rests on its
-                                        typical-only view, so a top that times the block flat may read
-                                        a few ps less, and no flat timing at a top was run
+Hold at the fast corner                 at least 12 ps at every macro input since ECO 1, a margin for
+                                        the macros' typical-only views and for flat timing at a top,
+                                        where no flat timing was run
 Shift-mode and scan port budgets        none in the locked limits, so shift.sdc bounds each such port
                                         with a maximum delay and a written reason (section 5.3)
-ECO stage                               scripted on the routed database and left idle by run 06, while
-                                        any change that removes wires makes it route the whole block
-                                        again (one delay cell routed clean in 52 minutes at 36 GB, not
-                                        signed off)
+ECO stage                               eco/eco1.tcl keeps every wire but those of the nets that the
+                                        change touches, yet the router still sweeps the whole block in
+                                        its first iterations (about 30 GB), and about 50 spacing markers
+                                        of kept clock-root wires stay in its own check (run 12)
 Routing memory                          detailed routing needs about 35 GB, so a routing run needs the
                                         machine to itself
 ======================================  ==============================================================

@@ -63,12 +63,20 @@ r11  dd5b50a  release 1.1,      as r06; models       0              as r06;     
               sign-off from     port, both modes                    +3.2 ps
               a fresh clone,
               SIGNOFF PASS
+r12  21bd9e7  release 1.2,      as r06               0              +9.2 ps     0         pass  20 cells added, 77
+              ECO 1 on the                                          (func FF);                  nets rerouted, none
+              r06 layout, GDS                                       macro                       moved or removed
+              and full                                              inputs
+              sign-off of                                           +15.0 ps
+              both layouts,
+              SIGNOFF PASS
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
 r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst,
-r09_closure.rst, r10_release.rst and r11_release.rst. RTL freeze is
-declared at commit e58d6f4, the RTL of runs 04 to 11. The WNS of runs 05 to 07 is from
+r09_closure.rst, r10_release.rst, r11_release.rst and r12_eco1.rst. RTL freeze is
+declared at commit e58d6f4, the RTL of runs 04 to 11, which run 12 patches
+with ECO 1. The WNS of runs 05 to 07 is from
 the extracted layout at the slow corner (flow/finish.tcl); the hold of runs
 06 and 07 is sign-off's.

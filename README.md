@@ -24,77 +24,87 @@ block is in runs/layout.png.
 
 ## Status
 
-**SIGNOFF PASS.** The layout of run 06 (flow stages of de1c5a0), rebuilt
-byte for byte by run 07 in a fresh clone, is the signed-off block. Under the
-locked limits of RTL freeze (planned size 110,000 cells, die bounding box at
-most 40,040 um2) the whole `signoff` command passed on it in both modes, at
-the slow, typical and fast corners:
+**Release 1.2 is commit 21bd9e7** (local tag release-1.2, run 12,
+runs/r12_eco1.rst). It is ECO 1 on the signed-off layout of releases 1.0
+and 1.1:
 
-    SIGNOFF PASS btrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+- A hop strobe whose hop_channel is above 78 is refused: it takes no slot,
+  starts no table read, changes no landing, and is counted in
+  HOP_STATUS[23:16] with the strobes that find both slots pending
+  (interface specification, section 3, and its revision table).
+- Every macro data, address and enable input has at least 12 ps of hold
+  slack at the fast corner, a margin derived in runs/r12_eco1.rst, section 3.
 
-It passed with `--release` at commits acb4b26 and dd5b50a and from `make
-signoff` at commits 2fe44de and dd5b50a (runs/r09_closure.rst,
-runs/r11_release.rst), with the locked limits and the record
-(runs/signoff.csv) compared, and the goals check listing the die's 40,033
-um2. Both pending lists are empty, so no signoff/pending or tb/pending file
-exists.
+The frozen RTL, testbench, constraints and flow stages are unchanged, so
+`make` still rebuilds the release 1.0 layout (run 12's final.def is
+identical byte for byte to run 11's). The change is written as patches in
+eco/, which make applies to a copy in build/eco1/src, and as a scripted
+stage on the routed database (eco/eco1.tcl). The stage adds five gates and
+15 delay cells in free sites, moves no existing cell, and routes again only
+the 44 nets on the new cells and the 22 kept nets whose pin-layer wires
+cross them. The hand-off views are written from the ECO's layout.
 
-**Release 1.1 is commit dd5b50a.** It keeps the layout of release 1.0 and
-hands off timing models that a chip top can trust: a late and an early
-Liberty model for each corner in func and in shift mode, written with the
-block's derates, the port driver's transition and the arrival that the port
-budgets count from. Through the models, every port group and every port
-reads within +3.2 ps of the block's own slack in both modes at all three
-corners, against up to +55.4 ps in run 08, and `make views-readback` passes.
-Run 11 (runs/r11_release.rst) rebuilt the layout from an empty build folder
-in a clone of dfc804f (final.def identical byte for byte to run 10's),
-stopped at the shift-mode models on a rule that dd5b50a fixes, and went on
-at dd5b50a from the views without redoing any layout stage. Its `make
-signoff` gave SIGNOFF PASS with all 104 sign-off figures but the simulation
-time equal to run 10's, and `signoff run --release` passed at dd5b50a on its
-build. A fresh clone of dd5b50a itself was not run to the end. The local
-tag release-1.1 marks the commit.
+**SIGNOFF PASS for both layouts.** Run 12's `make signoff` in a fresh clone
+(runs/r12_eco1.rst) signed off the frozen layout and the ECO's layout:
 
-**Release 1.0 is commit 2fe44de** (runs/r10_release.rst, local tag
-release-1.0), with the same layout and the earlier timing models.
+    SIGNOFF PASS btrx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btrx_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+and `signoff run signoff/btrx_eco1.toml --release` at 21bd9e7 on that build
+compared the lock and the record and passed:
+
+    SIGNOFF PASS btrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's configuration (signoff/btrx_eco1.toml) includes the same locked
+limits, judges equivalence and the RTL comparison against the patched RTL,
+and holds ports, pins, pin order, outline, clock tree and placement to the
+signed-off routed database; its goals on cells added (20), removed, moved
+and resized (none) and nets rerouted (77 of at most 100) are met. Both
+pending lists are empty.
+
+**Release 1.1 is commit dd5b50a** (runs/r11_release.rst, local tag
+release-1.1), with the layout of release 1.0 and timing models that read
+back within +3.2 ps of the block at every port. **Release 1.0 is commit
+2fe44de** (runs/r10_release.rst, local tag release-1.0).
 
 **RTL freeze** is declared at commit e58d6f4, the RTL of runs 04 to 11.
-None of the later runs called for an RTL change. Coverage is part of CI
-(`make function-ci`).
+ECO 1 is the only change after it, and it is kept as a patch.
 
 The table gives each target of the statement of work against its measured
-result. Every figure was measured on the layout of run 06, which runs 07
-and 10 rebuilt identically; the run column names the run record and the
-commit of the measurement. Runs 10 and 11 repeated every figure.
+result. Rows marked r12 were measured on the ECO's layout in run 12 (the
+ECO's sign-off configuration, its record run and the own checks of `make
+signoff`, all at 21bd9e7); the others on the layout of run 06, which runs 07,
+10, 11 and 12 rebuilt identically and which the ECO changes only by 20 cells
+and 77 rerouted nets.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | sign-off bench, r09 at 2fe44de | met |
-| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make hop-latency, r09 at 2fe44de | met |
-| Bench runs, RTL and both netlists | all pass | 8 of 8, gatesim from random starts and all ones | sign-off, r09 at 2fe44de | met |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95%, 3 survivors | sign-off, r09 at 2fe44de | met |
-| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | sign-off, r09 at 2fe44de | met |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off, r09 at 2fe44de | met |
-| Size | 1.5 x the planned 110,000 cells (statement's estimate 50,000 instances, 19 macros) | 110,032 cells synthesized, 113,912 placed with taps and tree, 17 macros | sign-off, r09 at 2fe44de | met |
+| Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps, frozen and patched RTL | make hop-latency eco1-hop-latency, r12 at 21bd9e7 | met |
+| Bench runs, RTL and both netlists | all pass | 9 of 9 with refused_hops, on the patched RTL and the ECO netlist (gatesim 18 items) | sign-off, r12 at 21bd9e7 | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% on the patched RTL | sign-off, r12 at 21bd9e7 | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | sign-off, r12 at 21bd9e7 | met |
+| Equivalence, RTL match, crossings, structure | pass | pass, against the patched RTL and its synthesis | sign-off, r12 at 21bd9e7 | met |
+| Size | 1.5 x the planned 110,000 cells (statement's estimate 50,000 instances, 19 macros) | 110,032 cells synthesized (109,397 for the patched RTL), 113,932 placed with taps, tree and the ECO's 20 cells, 17 macros | sign-off, r09 at 2fe44de and r12 at 21bd9e7 | met |
 | Die bounding box | 40,040 um2 | 40,033 um2 (282.96 x 141.48 um L) | sign-off goals, r09 at 2fe44de | met |
-| Floorplan utilization of the L-shaped core | 54%, within one outline step | 53.8% (54.2% one step narrower); final 56.2% | make check-utilization, r09 at 2fe44de | met |
-| Setup, func, SS / TT / FF | no negative slack | +24.2 / +244.6 / +307.5 ps | sign-off, r09 at 2fe44de | met |
-| Hold, func, SS / TT / FF | no negative slack | +33.0 / +20.6 / +5.5 ps (FF into a macro, estimate) | sign-off, r09 at 2fe44de | met |
-| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.05 / +6.19 / +6.27 ns; hold +28.2 / +17.1 / +5.5 ps | sign-off, r09 at 2fe44de | met |
+| Floorplan utilization of the L-shaped core | 54%, within one outline step | 53.8% (54.2% one step narrower); final 56.2% | make check-utilization, r09 at 2fe44de, equal in r12 at 21bd9e7 | met |
+| Setup, func, SS / TT / FF | no negative slack | +24.2 / +244.6 / +307.5 ps | sign-off, r12 at 21bd9e7 | met |
+| Hold, func, SS / TT / FF | no negative slack | +32.9 / +20.5 / +9.2 ps (FF on a scan path between flip-flops) | sign-off, r12 at 21bd9e7 | met |
+| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.05 / +6.19 / +6.27 ns; hold +28.2 / +17.1 / +8.1 ps | sign-off, r12 at 21bd9e7 | met |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.277 ns against 0.32 | sign-off, r09 at 2fe44de | met |
-| Insertion clk_adc / clk_d2 / clk_d4, func, SS | 350 / 420 / 420 ps | 303.9 / 331.6 / 347.2 ps | make clock-report, r09 at 2fe44de | met |
-| Skew in each domain, func, SS | 80 ps | 23.0 / 5.1 / 66.4 ps on flip-flops; 70.7 ps on clk_d4 with its 17 macros | make clock-report, r09 at 2fe44de | met |
-| Skew clk_adc to clk_d2 / clk_d4, func, SS | 80 ps | 40.7 / 66.3 ps | make clock-report, r09 at 2fe44de | met |
-| Clock at every register, func, shift and the flow's session | all 5,383 clock pins | 5,383 in all 8 sessions; shift clk_adc 280.8 to 347.2 ps at SS, skew 66.4 ps | make clock-report, r09 at 2fe44de | met |
-| SLVT share of instances | 35% | 10.2% | make check-slvt, r09 at 2fe44de | met |
-| Hold buffers at macro inputs (DR-12) | counted | 19 at 1,313 inputs | make check-hold-buffers, r09 at 2fe44de | met |
+| Insertion clk_adc / clk_d2 / clk_d4, func, SS | 350 / 420 / 420 ps | 303.9 / 331.6 / 347.2 ps | make clock-report, r09 at 2fe44de, equal in r12 at 21bd9e7 | met |
+| Skew in each domain, func, SS | 80 ps | 23.0 / 5.1 / 66.4 ps on flip-flops; 70.7 ps on clk_d4 with its 17 macros | make clock-report, r09 at 2fe44de, equal in r12 at 21bd9e7 | met |
+| Skew clk_adc to clk_d2 / clk_d4, func, SS | 80 ps | 40.7 / 66.3 ps | make clock-report, r09 at 2fe44de, equal in r12 at 21bd9e7 | met |
+| Clock at every register, func, shift and the flow's session | all 5,383 clock pins | 5,383 in all 8 sessions; shift clk_adc 280.8 to 347.2 ps at SS, skew 66.4 ps | make clock-report, r09 at 2fe44de, equal in r12 at 21bd9e7 | met |
+| SLVT share of instances | 35% | 10.2% | make check-slvt, r09 at 2fe44de, equal in r12 at 21bd9e7 | met |
+| Hold at macro inputs, FF, both modes | 12 ps, derived in runs/r12_eco1.rst | +15.0 ps at the worst of 941 timed inputs (estimate); 19 flow hold buffers and 15 ECO delay cells | make macro-hold, make check-hold-buffers, r12 at 21bd9e7 | met |
 | Static IR drop, VDD / VSS | 3% | 1.30% / 1.07%, estimate | sign-off, r09 at 2fe44de | met |
-| Power, workload, TT | - | 59.6 mW, estimate | sign-off, r09 at 2fe44de | - |
+| Power, workload, TT | - | 59.6 mW, estimate | sign-off, r12 at 21bd9e7 | - |
 | Routing, antenna, DRC, LVS | clean | pass, no overflow; the kit has no antenna rules, DRC on 87 of 435 windows | sign-off, r09 at 2fe44de | met |
-| Scan shift, 8 chains | every chain shifts | pass (6 x 858, 96, 61 flops) | make scan-shift, r09 at 2fe44de | met |
-| Four-state outputs after reset | no X | pass | make xstate, r09 at 2fe44de | met |
-| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS and SPEF pass; models within +3.2 ps at every port, func and shift, three corners | make views-readback, r11 at dd5b50a | met |
-| CI time | 20 minutes | 12.5 minutes in a fresh clone with an empty HOME, alone on the machine | .ci/run, r11 at 488dc7c | met |
+| Scan shift, 8 chains | every chain shifts | pass on the ECO netlist (6 x 858, 96, 61 flops) | make scan-shift, r12 at 21bd9e7 | met |
+| Four-state outputs after reset | no X | pass | make xstate, r12 at 21bd9e7 | met |
+| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | views of the ECO's layout: abstract, GDS and SPEF (110,220 of 110,220 nets) pass; models within +3.6 ps at every port, func and shift, three corners | make views-readback, r12 at 21bd9e7 | met |
+| CI time | 20 minutes | 12.4 minutes in a fresh clone with an empty HOME, with the ECO's bench and unit benches | .ci/run, r12 at c3103fc | met |
 
 Figures that rest on the macros' typical-only views (power, IR drop and any
 path through a macro, such as the worst hold at FF) are estimates. The DRC
@@ -103,10 +113,22 @@ stock blocks also break were not judged, as the sign-off command sets out.
 
 ## Open items
 
-- **Release 1.1 run:** the layout of run 11 was built in a fresh clone of
-  dfc804f, and `make signoff` went on at dd5b50a from the views. A fresh
-  clone of dd5b50a was started and stopped during global placement, so the
-  single clean run of the release commit itself is still to be made.
+- **Release 1.2 run:** run 12 was not one `make signoff` at the release
+  commit from an empty build folder. The frozen layout was built at dff3b7a
+  in the same clone and build folder (final.def identical to run 11's), the
+  ECO's sign-off record came from a separate run on the same ECO layout, and
+  `make signoff` went on at 538489c and 21bd9e7, which change no build input
+  of the frozen stages (runs/r12_eco1.rst, section 1).
+- **ECO router:** the ECO keeps every wire but those of the 44 nets on new
+  cells and 22 kept nets that cross them, yet the detailed router still
+  sweeps the whole die in its first iterations (23 minutes, 34 GB). Its own
+  check keeps 49 spacing markers of kept clock wires with the tree's
+  double-spacing rule against the supply rails, which sign-off's routing and
+  DRC checks pass (runs/r12_eco1.rst, section 4.3).
+- **HOP_STATUS[23:16]** counts dropped and refused strobes together, as the
+  interface specification gives, so software cannot tell the two causes
+  apart, and a refused strobe that overwrote a pending slot's channel would
+  not show at the ports (verification plan, section 12).
 - **Timing model limits:** the models hold for a top that drives the ports
   about as BUFx2_ASAP7_75t_R does. There is no model for capture, and no arc
   to a clk_d2 or clk_d4 register, since write_timing_model writes arcs only
@@ -115,22 +137,14 @@ stock blocks also break were not judged, as the sign-off command sets out.
   cells that it does not define, since the kit has no layout for them. The
   read-back names them as black boxes, and the chip's stream-out must supply
   them.
-- **Hold at the fast corner** is +5.5 ps into a weight macro whose timing
-  rests on its typical-only view (breakdown in runs/r09_closure.rst,
-  section 3). A top that times this block flat may read a few ps less; no
-  flat timing at a top was run.
+- **Hold margin:** the 12 ps at the macro inputs rests on the macros'
+  typical-only views and on a 6 ps allowance for flat timing at a top, which
+  no flat run has measured.
 - **Shift-mode budgets:** the locked limits give no timing budget for
   scan_in and scan_out, or for any port in shift mode. constraints/shift.sdc
   bounds each of them with set_max_delay and a written reason.
-- **ECO stage:** `make eco` is a scripted stage on the routed database.
-  Run 06 left nothing for it, and with flow/eco.list empty it keeps every
-  wire and ran through in 5.5 minutes. Any change that removes wires makes
-  it route the whole block again from the guides. With one delay cell
-  (tests/cases/eco_one_hold.list) it routed clean in 52 minutes at 36 GB,
-  with the flow's worst hold slack at +4.86 ps (runs/r07_clean_rebuild.rst,
-  section 5). That layout was not signed off.
-- **Memory:** detailed routing needs about 35 GB, so a routing run needs the
-  machine to itself.
+- **Memory:** detailed routing needs about 35 GB and the ECO stage 34 GB, so
+  either needs the machine to itself.
 
 ## Layout of the repository
 
@@ -143,6 +157,7 @@ stock blocks also break were not judged, as the sign-off command sets out.
 | tb/ | top-level testbench, own tests, unit benches, macro models |
 | constraints/ | SDC for the modes func and shift, and the flow's SDC |
 | flow/ | ORFS settings and the Tcl stages from floorplan to GDS |
+| eco/ | ECO 1: patches of the frozen RTL and testbenches, its design file, layout stage, hold list and make rules |
 | scripts/ | own layout checks and the read-back of the views |
 | signoff/ | sign-off configuration and locked limits |
 | runs/ | run table, run records and the layout pictures |
@@ -161,22 +176,30 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests, the unit benches, `signoff run --only
-lock,design,bench,mutants,coverage`, the hop-latency and four-state tests, the
+lock,design,bench,mutants,coverage`, the ECO's bench and unit benches
+(`make eco1-bench eco1-units`), the hop-latency and four-state tests, the
 flow through global placement, `signoff run --early` on the placed database
 and the floorplan check. The RTL checks run beside the flow. CI places by
 wirelength alone, into build/flow/place_global_ci.odb, since the timing- and
 routability-driven passes only move cells and change nothing that CI judges.
 The timing-driven placement is built by `make signoff`.
 
-`make signoff` rebuilds every stage from synthesis to GDS, the hand-off
-views (`make views`: GDS, LEF abstract of the L-shaped block, SPEF and a
+`make signoff` rebuilds every stage from synthesis to GDS, applies ECO 1
+(`make eco1`: the patched copy in build/eco1/src, its synthesis, and
+eco/eco1.tcl on the finished layout, which writes build/eco1/eco.odb, .def,
+.v and .gds), the hand-off views from the ECO's layout (`make views`: GDS, LEF abstract of the L-shaped block, SPEF and a
 late and an early Liberty model of each mode for the slow, typical and fast
 corners, each written in a session of its own, the netlist and the SDC of
 both modes, with the clock reports), runs the own checks (`make checks`:
 clock report, SLVT share, hold buffers at macro inputs, floorplan
 utilization, scan shift, hop latency, four-state simulation, floorplan) and
 each of them on its broken input (`make checks-bad`), and then the whole
-`signoff run`. In run 07 the whole `make signoff` took 3 h 18 min on 8
+`signoff run` twice: signoff/btrx.toml on the frozen layout and
+signoff/btrx_eco1.toml on the ECO's. The checks include the hold margin at
+the macro inputs (`make macro-hold`), the patched unit benches (`make
+eco1-units`) and the hop latency of the patched RTL (`make
+eco1-hop-latency`); CI also runs `make eco1-bench`, the ECO configuration's
+design and bench checks. In run 07 the whole `make signoff` took 3 h 18 min on 8
 threads from an empty build folder, 2 h 27 min of it in the stages to GDS.
 build/ may be a link to a folder outside the checkout.
 
@@ -186,5 +209,6 @@ netlist alone, and each timing model in a top constrained as the
 integration notes prescribe, compared port by port with the block's own
 timing. `make views-readback-bad` runs each of those checks on a broken
 view.
-`make picture` draws runs/floorplan.png and the routed picture. The
+`make picture` draws runs/floorplan.png, the routed picture and
+runs/eco1_cells.png, which rings the ECO's new cells on the placed layout. The
 integration notes for the chip are in doc/integration.rst.
