@@ -454,3 +454,9 @@ The bench has the following known gaps:
    that field. The unit bench counts the drop toggle against each cause.
 #. After rst_bt_n ends, strobes were first taken at clk_bt edge 21, the upper
    end of the window (17 to 21) that reset_sweep_hop accepts.
+#. The sign-off mutants check with another draw (``--seed 3``) caught 83.3% of
+   all mutants, under the bar of 85%, on the patched design and on release 1.1
+   alike. Its ten survivors lie in pack_d2, dec4, hb3, rstgen, pack_d4,
+   out_fifo, bkest and chf, none in hop_capture. The default draw, which
+   sign-off uses, and the draws of seeds 1 and 2 met both bars, and every
+   mutant of hop_capture in the three draws was caught.
