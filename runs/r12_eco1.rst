@@ -271,8 +271,8 @@ the GDS, every SPEF (110,220 of 110,220 nets annotated) and the models, all
 30 func and 12 shift port-group rows and every port side within the
 tolerances, the largest difference +3.54 ps (scan_in[0] hold in shift at the
 slow corner). ``make views-readback-bad`` failed on every broken view.
-``.ci/run`` passed in a fresh clone of c3103fc with an empty HOME in 12 min
-21 s, with the ECO's bench and unit benches.
+``.ci/run`` passed in fresh clones with an empty HOME, with the ECO's bench
+and unit benches: in 12 min 21 s at c3103fc and in 11 min 4 s at 32ac735.
 
 6 Before and after
 ==================

@@ -104,7 +104,7 @@ and 77 rerouted nets.
 | Scan shift, 8 chains | every chain shifts | pass on the ECO netlist (6 x 858, 96, 61 flops) | make scan-shift, r12 at 21bd9e7 | met |
 | Four-state outputs after reset | no X | pass | make xstate, r12 at 21bd9e7 | met |
 | Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | views of the ECO's layout: abstract, GDS and SPEF (110,220 of 110,220 nets) pass; models within +3.6 ps at every port, func and shift, three corners | make views-readback, r12 at 21bd9e7 | met |
-| CI time | 20 minutes | 12.4 minutes in a fresh clone with an empty HOME, with the ECO's bench and unit benches | .ci/run, r12 at c3103fc | met |
+| CI time | 20 minutes | 11.1 minutes in a fresh clone with an empty HOME, with the ECO's bench and unit benches (12.4 at c3103fc) | .ci/run, r12 at 32ac735 | met |
 
 Figures that rest on the macros' typical-only views (power, IR drop and any
 path through a macro, such as the worst hold at FF) are estimates. The DRC
