@@ -5,8 +5,25 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-CONFIG  := signoff/btrx.toml
 JOBS    ?= 8
+
+# -----------------------------------------------------------------------------
+# Products
+# -----------------------------------------------------------------------------
+# The block (four channel-filter slices) and the 40-tap derivative btrx40
+# share every source. PRODUCT picks the configuration and its build folder.
+PRODUCT ?= btrx
+ifeq ($(PRODUCT),btrx)
+CONFIG      := signoff/btrx.toml
+DESIGN_JSON := design.json
+BUILD       := build
+else ifeq ($(PRODUCT),btrx40)
+CONFIG      := signoff/btrx40.toml
+DESIGN_JSON := btrx40/design.json
+BUILD       := build/btrx40
+else
+$(error PRODUCT is $(PRODUCT), not btrx or btrx40)
+endif
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci ci-rtl ci-flow model-test cases units bench function-ci mutants coverage early check-floorplan \
@@ -42,45 +59,55 @@ units:
 	bash tb/unit/run_crossings.sh
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff_bench
 
 function-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff_function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff_function
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff_mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff_mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff_coverage
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff_coverage
 
 KIT_SEQ    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RTL_FILES  = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SIM_MODELS = tb/macros/*.v tb/unit/icg_model.v $(KIT_SEQ)
-VERILATE   = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3
+RTL_FILES  = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('$(DESIGN_JSON)')).get('defines') or {}).items()))")
+VERILATE   = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 $(addprefix -D,$(RTL_DEFINES))
 
-hop-latency:
-	mkdir -p build/hop_latency
-	$(VERILATE) --top-module hop_latency_tb -Mdir build/hop_latency tb/hop_latency_tb.sv $(RTL_FILES) $(SIM_MODELS)
-	build/hop_latency/Vhop_latency_tb | tee build/hop_latency.log
-	grep -q '^PASS hop_latency' build/hop_latency.log
+# The derivative's RTL and benches are ECO 1's patched copy (eco/eco1.mk).
+ifeq ($(PRODUCT),btrx40)
+TB_DIR     = build/eco1/src/tb
+RTL_READY  = build/eco1/src/patched
+else
+TB_DIR     = tb
+RTL_READY  =
+endif
+SIM_MODELS = $(TB_DIR)/macros/*.v $(TB_DIR)/unit/icg_model.v $(KIT_SEQ)
 
-xstate:
-	mkdir -p build/xstate
-	iverilog -g2012 -o build/xstate/xstate.vvp tb/xstate_tb.v $(RTL_FILES) $(SIM_MODELS)
-	vvp -n build/xstate/xstate.vvp | tee build/xstate.log
-	grep -q '^PASS xstate' build/xstate.log
+hop-latency: $(RTL_READY)
+	mkdir -p $(BUILD)/hop_latency
+	$(VERILATE) --top-module hop_latency_tb -Mdir $(BUILD)/hop_latency $(TB_DIR)/hop_latency_tb.sv $(RTL_FILES) $(SIM_MODELS)
+	$(BUILD)/hop_latency/Vhop_latency_tb | tee $(BUILD)/hop_latency.log
+	grep -q '^PASS hop_latency' $(BUILD)/hop_latency.log
+
+xstate: $(RTL_READY)
+	mkdir -p $(BUILD)/xstate
+	iverilog -g2012 $(addprefix -D,$(RTL_DEFINES)) -o $(BUILD)/xstate/xstate.vvp $(TB_DIR)/xstate_tb.v $(RTL_FILES) $(SIM_MODELS)
+	vvp -n $(BUILD)/xstate/xstate.vvp | tee $(BUILD)/xstate.log
+	grep -q '^PASS xstate' $(BUILD)/xstate.log
 
 # Each own test must fail on its broken input: a limit below the design's
 # figure, and one converter bit driven unknown.
 hop-latency-bad: hop-latency
-	build/hop_latency/Vhop_latency_tb +limit_ps=23000 > build/hop_latency_bad.log 2>&1 || true
-	grep -q '^FAIL hop_latency: [0-9]* strobes over the limit' build/hop_latency_bad.log
-	! grep -q '^PASS' build/hop_latency_bad.log
+	$(BUILD)/hop_latency/Vhop_latency_tb +limit_ps=23000 > $(BUILD)/hop_latency_bad.log 2>&1 || true
+	grep -q '^FAIL hop_latency: [0-9]* strobes over the limit' $(BUILD)/hop_latency_bad.log
+	! grep -q '^PASS' $(BUILD)/hop_latency_bad.log
 
 xstate-bad: xstate
-	vvp -n build/xstate/xstate.vvp +x_input > build/xstate_bad.log 2>&1 || true
-	grep -q '^FAIL xstate: .* is X or Z' build/xstate_bad.log
-	! grep -q '^PASS' build/xstate_bad.log
+	vvp -n $(BUILD)/xstate/xstate.vvp +x_input > $(BUILD)/xstate_bad.log 2>&1 || true
+	grep -q '^FAIL xstate: .* is X or Z' $(BUILD)/xstate_bad.log
+	! grep -q '^PASS' $(BUILD)/xstate_bad.log
 
 # -----------------------------------------------------------------------------
 # Implementation flow
@@ -94,8 +121,8 @@ include eco/eco1.mk
 SCAN_NETLIST = $(SIGNED_NETLIST)
 include tb/scan/scan.mk
 
-early: build/flow/results/place_global_ci.odb
-	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out build/signoff_early
+early: $(FLOW_BUILD)/results/place_global_ci.odb
+	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out $(BUILD)/signoff_early
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -103,9 +130,9 @@ early: build/flow/results/place_global_ci.odb
 
 # The flow and the RTL checks run side by side, one job each.
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow ci-rtl
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow ci-btrx40-flow ci-rtl
 
-ci-rtl: model-test units function-ci hop-latency xstate eco1-bench eco1-units
+ci-rtl: model-test units function-ci hop-latency xstate eco1-bench eco1-units ci-btrx40-rtl
 ci-flow: flow-ci early check-floorplan
 
 # The project's own checks, and each of them on its broken input
@@ -113,10 +140,29 @@ checks: own-checks scan-shift hop-latency xstate check-floorplan-placed macro-ho
 checks-bad: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad macro-hold-bad
 
 # The frozen layout and ECO 1's layout are signed off one after the other.
+ifeq ($(PRODUCT),btrx)
 signoff: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds $(SIGNED_ODB) $(SIGNED_GDS) $(ECO1_FLOW)/synth.v \
          views units checks checks-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out build/signoff_eco1
+endif
+
+# The derivative is built, checked and signed off in one make of its own,
+# from the ECO 1 sources with five slices, with no ECO of its layout.
+.PHONY: signoff-btrx40 signoff-derivative checks-derivative ci-btrx40-flow ci-btrx40-rtl
+signoff-btrx40:
+	$(MAKE) --no-print-directory PRODUCT=btrx40 signoff-derivative
+
+ifeq ($(PRODUCT),btrx40)
+checks-derivative: own-checks scan-shift hop-latency xstate check-floorplan-placed macro-hold
+signoff-derivative: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds views checks-derivative views-readback views-readback-bad
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff_full
+endif
+
+ci-btrx40-flow:
+	$(MAKE) --no-print-directory PRODUCT=btrx40 flow-ci early
+ci-btrx40-rtl:
+	$(MAKE) --no-print-directory PRODUCT=btrx40 bench hop-latency xstate
 
 clean:
 	rm -rf build/*

@@ -13,7 +13,7 @@ ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_unit_tb.patch
 # ------------------------------------------------------------------------------
 # Patched sources
 # ------------------------------------------------------------------------------
-$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(FLOW_RTL) $(wildcard tb/*.sv tb/*.v tb/macros/*.v tb/unit/* tb/scan/*)
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/*.v) $(wildcard tb/*.sv tb/*.v tb/macros/*.v tb/unit/* tb/scan/*)
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
 	cp -r rtl tb $(ECO1_SRC)/
@@ -33,11 +33,11 @@ eco1-src: $(ECO1_SRC)/patched
 ECO1_FLOW   = $(ECO1_DIR)/flow
 ECO1_RTL    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/eco1_design.json'))['files']))")
 ECO1_ORFS   = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO1_FLOW) FLOW_BUILD=$(ECO1_FLOW) \
+              DESIGN_CONFIG=$(FLOW_SETTINGS) WORK_HOME=$(ECO1_FLOW) FLOW_BUILD=$(ECO1_FLOW) \
               DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(ECO1_RTL)"
 ECO1_SYNTH_RESULTS = $(ECO1_FLOW)/results/asap7/btrx/base
 
-$(ECO1_FLOW)/synth.v: $(ECO1_SRC)/patched eco/eco1_design.json $(FLOW_SDC) $(FLOW_CONFIG)
+$(ECO1_FLOW)/synth.v: $(ECO1_SRC)/patched eco/eco1_design.json $(FLOW_SDC) $(FLOW_SETTINGS)
 	rm -rf $(ECO1_SYNTH_RESULTS)
 	$(FLOW_TIME) $(ECO1_ORFS) synth
 	cp $(ECO1_SYNTH_RESULTS)/1_2_yosys.v $@
@@ -94,17 +94,19 @@ eco1-hop-latency: $(ECO1_SRC)/patched
 # ECO's layout with the views' parasitics, one corner a session, in both
 # modes, and must fail with a margin above the layout's worst slack.
 ECO1_HOLD_MARGIN_PS = 12
-MACRO_HOLD = HOLD_ODB=$(SIGNED_ODB) HOLD_SPEF_FAST=$(VIEWS_DIR)/btrx_fast.spef HOLD_SPEF_SLOW=$(VIEWS_DIR)/btrx_slow.spef \
+HOLD_REPORT_DIR     = $(if $(filter btrx40,$(PRODUCT)),$(BUILD),$(ECO1_DIR))
+MACRO_HOLD = HOLD_ODB=$(SIGNED_ODB) HOLD_SPEF_FAST=$(VIEWS_DIR)/$(VIEW_NAME)_fast.spef HOLD_SPEF_SLOW=$(VIEWS_DIR)/$(VIEW_NAME)_slow.spef \
              openroad -no_init -no_splash -threads 4 -exit scripts/macro_hold.tcl
 
 .PHONY: macro-hold macro-hold-bad
-macro-hold: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_fast.spef $(VIEWS_DIR)/btrx_slow.spef $(ICG_VIEWS)
+macro-hold: $(SIGNED_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(ICG_VIEWS)
+	mkdir -p $(HOLD_REPORT_DIR)
 	for mode in func shift; do \
 	  HOLD_SDC=constraints/$$mode.sdc HOLD_MODE=$$mode HOLD_MARGIN_PS=$(ECO1_HOLD_MARGIN_PS) \
-	    HOLD_REPORT=$(ECO1_DIR)/macro_hold_$$mode.rpt $(MACRO_HOLD) || exit 1; \
+	    HOLD_REPORT=$(HOLD_REPORT_DIR)/macro_hold_$$mode.rpt $(MACRO_HOLD) || exit 1; \
 	done
 
-macro-hold-bad: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_fast.spef $(VIEWS_DIR)/btrx_slow.spef $(ICG_VIEWS)
+macro-hold-bad: $(SIGNED_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(ICG_VIEWS)
 	! HOLD_SDC=constraints/func.sdc HOLD_MODE=func HOLD_MARGIN_PS=100 \
 	    HOLD_REPORT=$(ECO1_DIR)/macro_hold_bad.rpt $(MACRO_HOLD) > $(ECO1_DIR)/macro_hold_bad.log 2>&1
 	grep -q '^FAIL macro hold: [0-9]* pins under 100 ps' $(ECO1_DIR)/macro_hold_bad.log

@@ -5,7 +5,8 @@
 # FLOW_TIME and FLOW_COMMON it uses.
 
 FINAL_DIR      = $(FLOW_BUILD)/results
-VIEWS_DIR      = build/views
+VIEWS_DIR      = $(BUILD)/views
+VIEW_NAME      = $(PRODUCT)
 KLAYOUT_DIR    = $(FLOW_BUILD)/klayout
 OWN_CHECK      = openroad -no_init -no_splash -threads 1 -exit
 # Stages that need the platform's libraries run through ORFS for its settings.
@@ -64,11 +65,19 @@ finish: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds
 # ------------------------------------------------------------------------------
 # Hand-off layout
 # ------------------------------------------------------------------------------
-# ECO 1's layout (eco/eco1.mk), made on the finished one, is handed over.
+# The block hands over ECO 1's layout (eco/eco1.mk), made on the finished
+# one. The derivative hands over its finished layout.
+ifeq ($(PRODUCT),btrx)
 SIGNED_ODB     = build/eco1/eco.odb
 SIGNED_GDS     = build/eco1/eco.gds
 SIGNED_DEF     = build/eco1/eco.def
 SIGNED_NETLIST = build/eco1/eco.v
+else
+SIGNED_ODB     = $(FINAL_DIR)/final.odb
+SIGNED_GDS     = $(FINAL_DIR)/final.gds
+SIGNED_DEF     = $(FINAL_DIR)/final.def
+SIGNED_NETLIST = $(FINAL_DIR)/final.v
+endif
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -83,53 +92,53 @@ $(ICG_VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/icg_
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/icg_views.py $< $@
 
-VIEW_RUN     = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_ODB=$(abspath $(SIGNED_ODB))
+VIEW_RUN     = $(ORFS_RUN) RUN_SCRIPT=flow/views.tcl VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_ODB=$(abspath $(SIGNED_ODB)) VIEW_NAME=$(VIEW_NAME)
 VIEW_CORNERS = slow typ fast
-VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),btrx_$(corner).lib btrx_$(corner)_early.lib \
-                 btrx_shift_$(corner).lib btrx_shift_$(corner)_early.lib)
+VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib $(VIEW_NAME)_$(corner)_early.lib \
+                 $(VIEW_NAME)_shift_$(corner).lib $(VIEW_NAME)_shift_$(corner)_early.lib)
 
 # Parasitics and port transitions, one session a corner. The slow session
 # also writes the abstract and the netlist.
-$(VIEWS_DIR)/btrx_%.spef: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(VIEW_NAME)_%.spef: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_parasitics_$* VIEW_KIND=parasitics VIEW_CORNER=$* \
 	    VIEW_SDC=constraints/func.sdc
-$(VIEWS_DIR)/btrx.lef $(VIEWS_DIR)/btrx.v: $(VIEWS_DIR)/btrx_slow.spef
+$(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v: $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef
 
 # Timing models, one session a corner and mode. scripts/model_views.py
 # writes the late model and the early one from the tool's.
 MODEL_DEPENDS = $(SIGNED_ODB) flow/views.tcl scripts/model_measure.tcl scripts/model_views.py
 define model_rules
-$(VIEWS_DIR)/btrx_$(1).lib: $(VIEWS_DIR)/btrx_$(1).spef constraints/func.sdc $(MODEL_DEPENDS)
+$(VIEWS_DIR)/$(VIEW_NAME)_$(1).lib: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).spef constraints/func.sdc $(MODEL_DEPENDS)
 	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_func_$(1) VIEW_KIND=model VIEW_CORNER=$(1) \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
-	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/btrx_$(1).tool.lib $$(VIEWS_DIR)/work/btrx_$(1).derated.txt \
-	    $$(VIEWS_DIR)/work/btrx_$(1).nominal.txt --name btrx_$(1) --late $$@ --early $$(VIEWS_DIR)/btrx_$(1)_early.lib
-$(VIEWS_DIR)/btrx_$(1)_early.lib: $(VIEWS_DIR)/btrx_$(1).lib
+	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).tool.lib $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).derated.txt \
+	    $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).nominal.txt --name $(VIEW_NAME)_$(1) --late $$@ --early $$(VIEWS_DIR)/$(VIEW_NAME)_$(1)_early.lib
+$(VIEWS_DIR)/$(VIEW_NAME)_$(1)_early.lib: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).lib
 
-$(VIEWS_DIR)/btrx_shift_$(1).lib: $(VIEWS_DIR)/btrx_$(1).spef constraints/shift.sdc $(MODEL_DEPENDS) $$(ICG_VIEWS)
+$(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1).lib: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).spef constraints/shift.sdc $(MODEL_DEPENDS) $$(ICG_VIEWS)
 	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift_$(1) VIEW_KIND=model VIEW_CORNER=$(1) \
 	    VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc VIEW_ICG_DIR=$$(abspath $$(ICG_VIEWS_DIR))
-	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/btrx_shift_$(1).tool.lib $$(VIEWS_DIR)/work/btrx_shift_$(1).derated.txt \
-	    $$(VIEWS_DIR)/work/btrx_shift_$(1).nominal.txt --name btrx_shift_$(1) --late $$@ --early $$(VIEWS_DIR)/btrx_shift_$(1)_early.lib
-$(VIEWS_DIR)/btrx_shift_$(1)_early.lib: $(VIEWS_DIR)/btrx_shift_$(1).lib
+	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).tool.lib $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).derated.txt \
+	    $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).nominal.txt --name $(VIEW_NAME)_shift_$(1) --late $$@ --early $$(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1)_early.lib
+$(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1)_early.lib: $(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1).lib
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rules,$(corner))))
 
 # The integrator's SDC, with the reference registers chosen on the routed
 # block at the slow corner.
-$(VIEWS_DIR)/btrx_func.sdc: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc $(VIEWS_DIR)/btrx_slow.spef
+$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc: $(SIGNED_ODB) flow/views.tcl constraints/func.sdc $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_func VIEW_KIND=constraints VIEW_CORNER=slow \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
-$(VIEWS_DIR)/btrx_shift.sdc: $(SIGNED_ODB) flow/views.tcl constraints/shift.sdc $(VIEWS_DIR)/btrx_slow.spef $(ICG_VIEWS)
+$(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc: $(SIGNED_ODB) flow/views.tcl constraints/shift.sdc $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(ICG_VIEWS)
 	$(FLOW_TIME) $(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift VIEW_KIND=constraints VIEW_CORNER=slow \
 	    VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc VIEW_ICG_DIR=$(abspath $(ICG_VIEWS_DIR))
 
-$(VIEWS_DIR)/btrx.gds: $(SIGNED_GDS)
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(SIGNED_GDS)
 	cp $< $@
 
 .PHONY: views
-views: $(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS) btrx_func.sdc btrx_shift.sdc btrx.lef btrx.v btrx.gds \
-         $(foreach corner,$(VIEW_CORNERS),btrx_$(corner).spef))
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS) $(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME).gds \
+         $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef))
 
 
 # ------------------------------------------------------------------------------
@@ -143,14 +152,14 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS) btrx_func.sdc btrx_shift.sdc btr
 CLOCK_RUN = CLOCK_ODB=$(abspath $(SIGNED_ODB)) $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl
 
 .PHONY: clock-report
-clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_typ.spef $(VIEWS_DIR)/btrx_fast.spef $(ICG_VIEWS)
+clock-report: $(SIGNED_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(VIEWS_DIR)/$(VIEW_NAME)_typ.spef $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef $(ICG_VIEWS)
 	failed=0; \
 	for run in slow:func typ:func fast:func slow:shift typ:shift fast:shift slow:flow fast:flow; do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
 	  if [ $$mode = flow ]; then icg=; report=$(FLOW_BUILD)/reports/clocks_$${corner}_flow.rpt; \
-	  else icg=$(abspath $(ICG_VIEWS_DIR)); report=$(VIEWS_DIR)/btrx_clocks_$${corner}_$${mode}.rpt; fi; \
+	  else icg=$(abspath $(ICG_VIEWS_DIR)); report=$(VIEWS_DIR)/$(VIEW_NAME)_clocks_$${corner}_$${mode}.rpt; fi; \
 	  $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$${corner}_$${mode} CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
-	      CLOCK_SPEF=$(VIEWS_DIR)/btrx_$$corner.spef CLOCK_SDC=constraints/$$mode.sdc CLOCK_ICG_DIR=$$icg || failed=1; \
+	      CLOCK_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_$$corner.spef CLOCK_SDC=constraints/$$mode.sdc CLOCK_ICG_DIR=$$icg || failed=1; \
 	  grep -E '^(PASS|FAIL|INFO)|^(slow|typ|fast) ' $(FLOW_LOGS)/clock_$${corner}_$${mode}.log > $$report || failed=1; \
 	done; \
 	exit $$failed
@@ -163,7 +172,7 @@ check-hold-buffers: $(SIGNED_ODB)
 	CHECK_ODB=$< $(OWN_CHECK) scripts/count_hold_buffers.tcl
 
 check-utilization: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb
-	CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=$(FLOW_CONFIG) $(OWN_CHECK) scripts/check_utilization.tcl
+	CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=$(FLOW_SETTINGS) $(OWN_CHECK) scripts/check_utilization.tcl
 
 .PHONY: own-checks
 own-checks: clock-report check-slvt check-hold-buffers check-utilization
@@ -173,7 +182,7 @@ own-checks: clock-report check-slvt check-hold-buffers check-utilization
 BAD_LOG = $(FLOW_BUILD)/bad_checks.log
 
 .PHONY: own-checks-bad
-own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/btrx_slow.spef $(VIEWS_DIR)/btrx_fast.spef $(ICG_VIEWS)
+own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef $(ICG_VIEWS)
 	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_final.tcl
 	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/check_slvt.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL SLVT share' $(BAD_LOG)
@@ -182,13 +191,13 @@ own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/btrx_slow.spe
 	! CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=tests/cases/bad_utilization.mk \
 	    $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL utilization: the flow plans 40%' $(BAD_LOG)
-	! CHECK_ODB=$< CHECK_SYNTH_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
+	! CHECK_ODB=$< CHECK_SYNTH_ODB=$< CHECK_CONFIG=$(FLOW_SETTINGS) $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL floorplan utilization .*: over the target' $(BAD_LOG)
 	! $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_bad CLOCK_CORNER=slow CLOCK_MODE=func \
-	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_slow.spef CLOCK_SDC=tests/cases/bad_clocks.sdc > $(BAD_LOG) 2>&1
+	    CLOCK_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_slow.spef CLOCK_SDC=tests/cases/bad_clocks.sdc > $(BAD_LOG) 2>&1
 	grep -q '^FAIL slow func clk_adc: insertion' $(BAD_LOG)
 	grep -q '^FAIL slow func: clock-pin slew' $(BAD_LOG)
 	! $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_bad_icg CLOCK_CORNER=fast CLOCK_MODE=shift \
-	    CLOCK_SPEF=$(VIEWS_DIR)/btrx_fast.spef CLOCK_SDC=constraints/shift.sdc CLOCK_ICG_DIR= > $(BAD_LOG) 2>&1
+	    CLOCK_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_fast.spef CLOCK_SDC=constraints/shift.sdc CLOCK_ICG_DIR= > $(BAD_LOG) 2>&1
 	grep -q '^FAIL fast shift: [0-9]* of [0-9]* register clock pins have no single propagated clock' $(BAD_LOG)
 	@echo "own-checks-bad: every check failed on its broken input"

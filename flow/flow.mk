@@ -3,8 +3,9 @@
 # ==============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
-FLOW_BUILD     = build/flow
-FLOW_CONFIG    = flow/config.mk
+FLOW_BUILD     = $(BUILD)/flow
+FLOW_SETTINGS  = flow/config.mk
+FLOW_CONFIG    = $(if $(filter btrx40,$(PRODUCT)),btrx40/config.mk,$(FLOW_SETTINGS))
 FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/btrx/base
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -22,8 +23,8 @@ ORFS_REPORTS   = $(FLOW_BUILD)/reports/asap7/btrx/base
 FLOW_TIME      = env time -f '$@: %E elapsed, %M KB peak'
 
 FLOW_SDC       = constraints/flow.sdc constraints/func.sdc
-FLOW_RTL       = $(wildcard rtl/*.v design.json)
-FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+FLOW_RTL       = $(wildcard rtl/*.v) $(DESIGN_JSON) $(RTL_READY)
+FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -32,9 +33,11 @@ FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(FLOW_CONFIG)
 # rebuilt every time, since a change of LEF list alone would not remake it.
 # ORFS takes ABC's clock from a file that only the SDC remakes, so a newer
 # config.mk removes it too.
-$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG))
 	rm -f $(ORFS_RESULTS)/1_synth.odb
-	if [ $(FLOW_CONFIG) -nt $(ORFS_RESULTS)/clock_period.txt ]; then rm -f $(ORFS_RESULTS)/clock_period.txt; fi
+	for config in $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG)); do \
+	  if [ $$config -nt $(ORFS_RESULTS)/clock_period.txt ]; then rm -f $(ORFS_RESULTS)/clock_period.txt; fi; \
+	done
 	$(FLOW_TIME) $(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
@@ -82,16 +85,16 @@ CHECK_FLOORPLAN = openroad -no_init -no_splash -threads 1 -exit scripts/check_fl
 
 .PHONY: check-floorplan check-floorplan-placed check-floorplan-bad
 check-floorplan: $(FLOW_BUILD)/place_global_ci.odb
-	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) CHECK_STAGE=global $(CHECK_FLOORPLAN)
+	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_SETTINGS) CHECK_STAGE=global $(CHECK_FLOORPLAN)
 
 check-floorplan-placed: $(FLOW_BUILD)/place.odb
-	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_CONFIG) CHECK_STAGE=detail $(CHECK_FLOORPLAN)
+	CHECK_ODB=$< CHECK_CONFIG=$(FLOW_SETTINGS) CHECK_STAGE=detail $(CHECK_FLOORPLAN)
 
 # The check must fail on a broken layout and on settings that the layout
 # breaks, each for the planted reasons.
 check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_floorplan.tcl
-	CHECK_ODB=$(FLOW_BUILD)/bad_floorplan.odb CHECK_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN) \
+	CHECK_ODB=$(FLOW_BUILD)/bad_floorplan.odb CHECK_CONFIG=$(FLOW_SETTINGS) $(CHECK_FLOORPLAN) \
 	    > $(FLOW_BUILD)/bad_floorplan.log 2>&1 || true
 	grep -q 'is R90, not R0 or MY' $(FLOW_BUILD)/bad_floorplan.log
 	grep -q 'port clk_bt .* is not on the upper west edge' $(FLOW_BUILD)/bad_floorplan.log

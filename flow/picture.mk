@@ -7,6 +7,7 @@ $(FLOW_BUILD)/reports/final.png: $(SIGNED_ODB) flow/picture.tcl
 	$(ORFS_RUN) RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@)
 	convert $@ -resize 640x -colors 64 $(FLOW_BUILD)/reports/layout.png
+	$(if $(filter btrx40,$(PRODUCT)),cp $(FLOW_BUILD)/reports/layout.png runs/btrx40_layout.png)
 
 .PHONY: picture
 picture: $(FLOW_BUILD)/reports/final.png
@@ -17,13 +18,15 @@ picture: $(FLOW_BUILD)/reports/final.png
 FLOORPLAN_ODB ?= $(FLOW_BUILD)/place.odb
 FLOORPLAN_MVG  = $(FLOW_BUILD)/reports/floorplan.mvg
 
-runs/floorplan.png: $(FLOORPLAN_ODB) flow/floorplan_picture.tcl
+FLOORPLAN_PNG  = runs/$(if $(filter btrx40,$(PRODUCT)),btrx40_floorplan,floorplan).png
+
+$(FLOORPLAN_PNG): $(FLOORPLAN_ODB) flow/floorplan_picture.tcl
 	mkdir -p $(dir $(FLOORPLAN_MVG))
 	PICTURE_ODB=$(abspath $<) PICTURE_MVG=$(abspath $(FLOORPLAN_MVG)) \
 	    openroad -no_init -no_splash -threads 1 -exit flow/floorplan_picture.tcl
 	convert MVG:$(FLOORPLAN_MVG) +dither -colors 64 PNG8:$@
 
-picture: runs/floorplan.png
+picture: $(FLOORPLAN_PNG)
 
 # ECO 1's cells on the placed layout: the hop channel logic in red, the
 # delay cells at the macro inputs in blue
@@ -35,4 +38,6 @@ runs/eco1_cells.png: $(SIGNED_ODB) flow/floorplan_picture.tcl
 	    openroad -no_init -no_splash -threads 1 -exit flow/floorplan_picture.tcl
 	convert MVG:$(ECO1_MVG) +dither -colors 64 PNG8:$@
 
+ifeq ($(PRODUCT),btrx)
 picture: runs/eco1_cells.png
+endif

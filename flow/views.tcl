@@ -9,6 +9,7 @@
 set kind   $::env(VIEW_KIND)
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
+set prefix $::env(VIEW_NAME)
 set work   $views/work
 file mkdir $work
 
@@ -42,8 +43,8 @@ set ::clock_tree_built 1
 if {$kind eq "parasitics"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/btrx_$corner.spef
-  read_spef $views/btrx_$corner.spef
+  write_spef $views/${prefix}_$corner.spef
+  read_spef $views/${prefix}_$corner.spef
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
 
@@ -76,8 +77,8 @@ proc clip {box part} {
 }
 
 if {$kind eq "parasitics" && $corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/btrx.lef
-  write_verilog $views/btrx.v
+  write_abstract_lef -bloat_occupied_layers $views/$prefix.lef
+  write_verilog $views/$prefix.v
 
   set dbu  [$block getDbUnitsPerMicron]
   set die  [$block getDieArea]
@@ -85,7 +86,7 @@ if {$kind eq "parasitics" && $corner eq "slow"} {
   set height [expr {[$die dy] / double($dbu)}]
   set parts [list [list 0 0 $width [expr {$height / 2.0}]] [list 0 [expr {$height / 2.0}] [expr {$width / 2.0}] $height]]
 
-  set file [open $views/btrx.lef]
+  set file [open $views/$prefix.lef]
   set lines [split [read $file] "\n"]
   close $file
   set output {}
@@ -103,7 +104,7 @@ if {$kind eq "parasitics" && $corner eq "slow"} {
     }
     lappend output $line
   }
-  set file [open $views/btrx.lef w]
+  set file [open $views/$prefix.lef w]
   puts -nonewline $file [join $output "\n"]
   close $file
   puts "Abstract: $cut obstructions cut to the L outline"
@@ -116,12 +117,12 @@ if {$kind eq "parasitics"} { exit }
 # The parasitics are read first, so that the registers that the port budgets
 # count from are chosen on the routed block, as in sign-off.
 set mode $::env(VIEW_MODE)
-read_spef $views/btrx_$corner.spef
+read_spef $views/${prefix}_$corner.spef
 
 if {$kind eq "constraints"} {
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/btrx_$mode.sdc
+  write_sdc -no_timestamp $views/${prefix}_$mode.sdc
   exit
 }
 
@@ -148,7 +149,7 @@ close $file
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-set name [expr {$mode eq "func" ? "btrx_$corner" : "btrx_${mode}_$corner"}]
+set name [expr {$mode eq "func" ? "${prefix}_$corner" : "${prefix}_${mode}_$corner"}]
 write_timing_model -library_name $name -cell_name btrx $work/$name.tool.lib
 
 # write_timing_model sets the derates aside, so its arcs are nominal. The

@@ -11,7 +11,7 @@ set -euo pipefail
 record_dir="${1:-build/.content_dates}"
 mkdir -p "$record_dir"
 
-git ls-files -z -- rtl flow constraints scripts design.json tb eco | while IFS= read -r -d '' file; do
+git ls-files -z -- rtl flow constraints scripts design.json tb eco btrx40 | while IFS= read -r -d '' file; do
     [ -f "$file" ] || continue
     record="$record_dir/$(printf '%s' "$file" | tr '/' '%')"
     hash=$(sha256sum "$file" | cut -d' ' -f1)

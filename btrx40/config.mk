@@ -1,0 +1,11 @@
+# ==============================================================================
+# btrx40/config.mk : flow settings of the 40-tap derivative
+# ==============================================================================
+include flow/config.mk
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+# ECO 1's patched copy of the RTL, with five channel-filter slices
+export VERILOG_FILES           =  $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('btrx40/design.json'))['files']))")
+export VERILOG_DEFINES         =  -DBTRX_CF_MACS=5
