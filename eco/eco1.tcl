@@ -104,11 +104,12 @@ set slot1_busy [expect_driver _023837_ XOR2  {u_retune.u_capture.slot_request?1?
 for {set bit 0} {$bit < 7} {incr bit} { set channel($bit) [channel_net $bit] }
 
 set low_ones      [odb::dbNet_create $block eco1_channel_low_ones]
-set above_63      [odb::dbNet_create $block eco1_channel_above_63]
+set low_above_14  [odb::dbNet_create $block eco1_channel_low_bits_above_14]
 set legal         [odb::dbNet_create $block eco1_channel_legal]
 set slot0_free_eco [odb::dbNet_create $block eco1_slot0_free]
 set slot1_busy_eco [odb::dbNet_create $block eco1_slot1_busy]
 
+# A channel above 78 has bit 6 set and bits [5:0] above 14
 set and4 [new_cell eco1_channel_and4 AND4x1_ASAP7_75t_L _210813_]
 connect $and4 A $channel(0)
 connect $and4 B $channel(1)
@@ -120,11 +121,11 @@ set or3 [new_cell eco1_channel_or3 OR3x1_ASAP7_75t_L _210813_]
 connect $or3 A $channel(4)
 connect $or3 B $channel(5)
 connect $or3 C $low_ones
-connect $or3 Y $above_63
+connect $or3 Y $low_above_14
 
 set nand2 [new_cell eco1_channel_nand2 NAND2x1_ASAP7_75t_L _210814_]
 connect $nand2 A $channel(6)
-connect $nand2 B $above_63
+connect $nand2 B $low_above_14
 connect $nand2 Y $legal
 
 set and2 [new_cell eco1_slot0_and2 AND2x2_ASAP7_75t_L _210814_]
@@ -136,7 +137,7 @@ connect $and2 Y $slot0_free_eco
 set ao21 [new_cell eco1_slot1_ao21 AO21x1_ASAP7_75t_L _210796_]
 move_loads $slot1_busy $slot1_busy_eco $ao21
 connect $ao21 A1 $channel(6)
-connect $ao21 A2 $above_63
+connect $ao21 A2 $low_above_14
 connect $ao21 B $slot1_busy
 connect $ao21 Y $slot1_busy_eco
 

@@ -24,7 +24,7 @@ FLOW_TIME      = env time -f '$@: %E elapsed, %M KB peak'
 
 FLOW_SDC       = constraints/flow.sdc constraints/func.sdc
 FLOW_RTL       = $(wildcard rtl/*.v) $(DESIGN_JSON) $(RTL_READY)
-FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG))
+FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG)) $(if $(filter btrx40,$(PRODUCT)),btrx40/macro_hold.sdc)
 
 # ------------------------------------------------------------------------------
 # Synthesis

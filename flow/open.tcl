@@ -15,6 +15,7 @@ proc open_stage {odb} {
 
   read_db $odb
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::env(FLOW_EXTRA_SDC)] && $::env(FLOW_EXTRA_SDC) ne ""} { read_sdc $::env(FLOW_EXTRA_SDC) }
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # The scan flops come from the floorplan's swap, so the resizer may size them.
