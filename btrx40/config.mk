@@ -11,6 +11,13 @@ export VERILOG_FILES           =  $(shell $(PYTHON_EXE) -c "import json; print('
 export VERILOG_DEFINES         =  -DBTRX_CF_MACS=5
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Fixed from the first synthesis at five slices (13,988.8 um2 of cells and
+# 3,033.6 um2 of macros at 54% of the L-shaped core)
+export DIE_WIDTH               =  292.68
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Extra hold margin at the macro inputs, read by every stage after synthesis

@@ -10,6 +10,11 @@ READBACK_CORNERS = slow typ fast
 READBACK_MODES   = func shift
 READBACK_MACROS  = $(if $(filter btrx40,$(PRODUCT)),19,17)
 READBACK_FEWER   = $(if $(filter btrx40,$(PRODUCT)),18,16)
+ifeq ($(PRODUCT),btrx40)
+READBACK_WIDER   = 292.79 x 146.34 um, the block.s die is 292.68 x 146.34
+else
+READBACK_WIDER   = 283.07 x 141.48 um, the block.s die is 282.96 x 141.48
+endif
 READBACK_PYTHON  = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 READBACK_RUN     = $(ORFS_RUN) NUM_CORES=4
 READBACK_DEF     = $(SIGNED_DEF)
@@ -103,7 +108,7 @@ views-readback-bad: $(ICG_VIEWS)
 	$(call readback_wrapper,$(READBACK_BAD))
 	$(READBACK_PYTHON) tests/cases/bad_views.py abstract $(VIEWS_DIR)/$(VIEW_NAME).lef $(READBACK_BAD)/$(VIEW_NAME).lef
 	! $(call readback_abstract,$(READBACK_BAD),$(READBACK_BAD)/$(VIEW_NAME).lef)
-	grep -q '^FAIL abstract size 283.07 x 141.48 um, the block.s die is 282.96 x 141.48' $(READBACK_BAD)/abstract.log
+	grep -q '^FAIL abstract size $(READBACK_WIDER)' $(READBACK_BAD)/abstract.log
 	grep -q '^FAIL abstract pins: 1 ports of btrx.v have no pin: hop_strobe' $(READBACK_BAD)/abstract.log
 	$(READBACK_PYTHON) tests/cases/bad_views.py model $(VIEWS_DIR)/$(VIEW_NAME)_slow.lib $(READBACK_BAD)/$(VIEW_NAME)_slow.lib
 	$(call readback_model,$(READBACK_BAD),func,slow,$(READBACK_BAD)/$(VIEW_NAME)_slow.lib,$(VIEWS_DIR)/$(VIEW_NAME)_slow_early.lib)

@@ -3,13 +3,7 @@
 // =============================================================================
 
 module btrx #(
-    // The 40-tap derivative btrx40 gives BTRX_CF_MACS = 5 in its design
-    // description; the block takes the default of four slices.
-`ifdef BTRX_CF_MACS
-    parameter CF_MACS = `BTRX_CF_MACS
-`else
-    parameter CF_MACS = 4
-`endif
+    parameter CF_MACS = `ifdef BTRX_CF_MACS `BTRX_CF_MACS `else 4 `endif
 ) (
     input  wire        clk_adc,
     input  wire        rst_adc_n,

@@ -109,3 +109,13 @@ reason = "address, data and direction are held from the request toggle until it 
 scheme = "qualified"
 from   = ["u_axi_regs.u_file.ack_rdata", "u_axi_regs.u_file.ack_error"]
 reason = "read data and response are held from the acknowledge toggle until the next request, and clk_cfg takes them after the synchronized toggle"
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+# The locked limits give the derivative no outline goal. Its outline was
+# fixed from its own first synthesis at 54% of the L-shaped core: a bounding
+# box of 292.68 x 146.34 um (42,830.8 um2), bounded here as the block's is.
+[[goal]]
+figure = "die_area_um2"
+max    = 42840
