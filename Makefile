@@ -58,16 +58,16 @@ units:
 	bash tb/unit/run_backend.sh
 	bash tb/unit/run_crossings.sh
 
-bench:
+bench: $(RTL_READY)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff_bench
 
-function-ci:
+function-ci: $(RTL_READY)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff_function
 
-mutants:
+mutants: $(RTL_READY)
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff_mutants
 
-coverage:
+coverage: $(RTL_READY)
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff_coverage
 
 KIT_SEQ    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -129,7 +129,10 @@ early: $(FLOW_BUILD)/results/place_global_ci.odb
 # -----------------------------------------------------------------------------
 
 # The flow and the RTL checks run side by side, one job each.
+# ECO 1's patched copy, which the derivative reads too, is made first, so
+# that no two jobs write it.
 ci:
+	$(MAKE) --no-print-directory eco1-src
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow ci-btrx40-flow ci-rtl
 
 ci-rtl: model-test units function-ci hop-latency xstate eco1-bench eco1-units ci-btrx40-rtl
