@@ -16,6 +16,12 @@ Bluetooth combo chip. It takes the Wi-Fi converter's complex sample stream at
 resamples it to 8 MS/s for the modem. The block is one flat ASAP7 level with
 the top module ``btrx`` and 17 SRAM macros.
 
+The same sources also build the 40-tap derivative btrx40, which has a fifth
+channel-filter slice and 19 macros. Both products have the same ports,
+clocks, modes and function, apart from the channel filter's length and its
+coefficient tables. This document gives the block, and names the derivative
+where a figure differs. Section 12 collects the differences.
+
 The datapath is rate-locked to the converter. Every stage takes and delivers
 samples at a fixed cadence, so the position of a sample in the pipeline is a
 fixed function of time. A retune, requested by the modem for each hop, loads
@@ -43,7 +49,7 @@ Clock      Source                          Period (ps)   Domain
 clk_adc    port                            941.176       adc_if, mixer, pack_d2, landing, phase counter
 clk_d2     gate on clk_adc, divide by 2    1,882.353     hb1, pack_d4
 clk_d4     gate on clk_adc, divide by 4    3,764.706     hb2 to farrow, retune core, FIFO write side,
-                                                         register file, all 17 macros
+                                                         register file, every macro
 clk_cfg    port, asynchronous              1,882.353     AXI4-Lite slave
 clk_bt     port, asynchronous              7,812.5       hop capture, FIFO read side, modem outputs
 =========  ==============================  ============  ============================================
@@ -252,8 +258,9 @@ The table gives each unit with its clock, its rate and the macros it owns.
       rstgen      all                                          reset synchronizers
 ====  ==========  ===========  ==============================  =================================
 
-The channel filter has ``CF_MACS`` slices of eight taps. CF_MACS is 4, which
-gives 32 taps and 17 macros. It was set after the first synthesis, which gave
+The channel filter has ``CF_MACS`` slices of eight taps. CF_MACS is 4 in the
+block, which gives 32 taps and 17 macros, and 5 in the derivative, which gives
+40 taps and 19 macros. It was set after the first synthesis, which gave
 about 115,000 cells with five slices, so that the instance count comes nearest
 the statement's estimate of 50,000 (runs/, first synthesis).
 
@@ -261,9 +268,12 @@ The planned size of the block is 110,000 cells and 17 macros, from the first
 synthesis at CF_MACS = 4 (110,049 cells). The statement of work estimated
 about 50,000 instances and 19 macros, which is the macro count at CF_MACS = 5.
 Each slice costs about 6,600 cells, so no setting of CF_MACS comes near the
-estimate. The arithmetic widths of section 4 (23-bit histories, 18-bit
-coefficients, 16-bit complex weights with a full-precision update) set the
-rest of the size.
+estimate. The planned size of the derivative is 116,000 cells and 19 macros,
+from the synthesis at five slices that preceded the choice of CF_MACS
+(115,683 cells). The derivative's own first synthesis, of the RTL with ECO 1,
+gave 118,500 cells, 2.2% above its planned size. The arithmetic widths of
+section 4 (23-bit histories, 18-bit coefficients, 16-bit complex weights with
+a full-precision update) set the rest of the size.
 
 4.2 Number formats
 ------------------
@@ -455,15 +465,16 @@ and I in [47:32] and Q in [63:48] for the higher.
 4.7 Channel filter
 ------------------
 
-chf is a 32-tap real-coefficient filter applied to I and Q alike,
-``w[n] = sat18(rnd(sum c_k v[n-k], 16))`` for k = 0 to 31. The coefficients
+chf is a real-coefficient filter of N = 8 x CF_MACS taps (32 in the block,
+40 in the derivative) applied to I and Q alike,
+``w[n] = sat18(rnd(sum c_k v[n-k], 16))`` for k = 0 to N - 1. The coefficients
 are s18 and belong to one of eight sets. Slice s holds taps 8s to 8s + 7 of
 every set in its fakeram7_64x21, tap 8s + t of set S at address 8S + t, in bits
 [17:0]. Bits [20:18] are not used. The slices form one delay line. A sample
 leaving slice s is written into slice s + 1's history macro, and the slices'
 partial sums are added at the end of each eight-cycle frame. Each slice reads
 one history word and one coefficient per clk_d4 cycle. The set in force for
-sample n is the set of sample n's tag, for all 32 taps.
+sample n is the set of sample n's tag, for every tap.
 
 4.8 Farrow resampler
 --------------------
@@ -517,18 +528,19 @@ counted. With the nominal step the FIFO holds at most two words.
 5 Memories
 ==========
 
-All 17 macros are clocked by clk_d4 and reached through wrappers in rtl/. The
-table lists them.
+Every macro is clocked by clk_d4 and reached through a wrapper in rtl/. The
+table lists them with their count in each product.
 
-===========================  ==================  =====  ==============  ==========================================
-Group                        Kit macro           Count  Size (um)       Contents
-===========================  ==================  =====  ==============  ==========================================
-decimator history            fakeregfile_32x46   4      6.08 x 16.80    even and odd phase of dec4 and dec5
-channel-filter history       fakeregfile_32x46   4      6.08 x 16.80    one slice's samples, 23-bit I and Q
-channel-filter coefficients  fakeram7_64x21      4      5.51 x 11.20    8 sets of 8 taps, s18
-tuning table                 fakeram7_128x64     1      16.72 x 21.60   per channel: increment, step and set
-canceller weights            fakeram7_128x64     4      16.72 x 21.60   per channel: 2 complex taps per macro
-===========================  ==================  =====  ==============  ==========================================
+===========================  ==================  =====  ======  ==============  ==========================================
+Group                        Kit macro           btrx   btrx40  Size (um)       Contents
+===========================  ==================  =====  ======  ==============  ==========================================
+decimator history            fakeregfile_32x46   4      4       6.08 x 16.80    even and odd phase of dec4 and dec5
+channel-filter history       fakeregfile_32x46   4      5       6.08 x 16.80    one slice's samples, 23-bit I and Q
+channel-filter coefficients  fakeram7_64x21      4      5       5.51 x 11.20    8 sets of 8 taps, s18
+tuning table                 fakeram7_128x64     1      1       16.72 x 21.60   per channel: increment, step and set
+canceller weights            fakeram7_128x64     4      4       16.72 x 21.60   per channel: 2 complex taps per macro
+all                                              17     19
+===========================  ==================  =====  ======  ==============  ==========================================
 
 The kit ships typical-corner views only for these macros, so every figure that
 rests on them is an estimate, and sign-off derates them by 10%. Their 50 ps
@@ -630,11 +642,24 @@ saved until a hop's samples reach lms.
 ===========
 
 The outline is a 2:1 rectangle, width W and height H = W/2, with its northeast
-quarter (x > W/2, y > H/2) removed, so the die is L-shaped. The core area is
-three quarters of W x H less the core margin. The outline is set from the
-first synthesized cell area at 54% utilization of the L-shaped core and is
-given, with its derivation, in the flow's floorplan script and in runs/. The
-regions follow the data flow, as the table gives.
+quarter (x > W/2, y > H/2) removed, so the die is L-shaped. The core is the
+same L inset by m = 0.54 um on every side, with an area of
+3/8 W^2 - 3/2 W m + 4 m^2. W is the smallest multiple of 1.08 um, which puts
+H/2 on a row edge, whose core holds the synthesized standard cells and macros
+at 54% utilization. The derivative's outline is sized from its first
+synthesis and then held fixed. The table gives the outline of each product,
+with the areas read from the synthesized database.
+
+=======  ===========  ===========  ============  ================  ============  ===========  ===========
+Product  Cells (um2)  Macros       Needed at     W x H (um)        Bounding box  Core (um2)   Utilization
+                      (um2)        54% (um2)                       (um2)
+=======  ===========  ===========  ============  ================  ============  ===========  ===========
+btrx     13,030       2,870        29,444        282.96 x 141.48   40,033        29,568       53.8%
+btrx40   13,988.8     3,033.6      31,523.0      292.68 x 146.34   42,831        31,650.1     53.8%
+=======  ===========  ===========  ============  ================  ============  ===========  ===========
+
+One grid step narrower, the derivative's core would be 31,415.2 um2, below
+what it needs. The regions follow the data flow, as the table gives.
 
 ================  ===========================  ======================================================
 Region            Bounds                       Contents
@@ -655,11 +680,30 @@ Channel filter    southeast quarter            slices as columns from west to ea
 The converter pins are on the east-facing inside edge of the notch, with
 clk_adc at its south end. The hop and modem pins are on the upper half of the
 west edge, the AXI4-Lite pins on the middle half of the south edge and the
-test pins on the east quarter of the south edge. Macros sit flush with a die
-edge that has no pins where they fit, else in columns with a logic channel
-beside their pin edge. They are placed in R0 or MY only, so that their M4 pins
-face their logic. Signals route on M1 to M7, and M8 and M9 carry the power
-mesh.
+test pins on the east quarter of the south edge. Each group is spread evenly
+over its edge segment, less 1 um at either end. The AXI4-Lite segment starts
+at W/4, or east of the south weight macros' logic channel where that lies
+further east, which it does in neither product. The table gives the spans,
+measured from the lower left corner of the bounding box to the outer edges of
+the first and last pins.
+
+===============  ==================  =====  ====================  ====================
+Interface        Edge                Pins   btrx (um)             btrx40 (um)
+===============  ==================  =====  ====================  ====================
+Converter        notch, at x = W/2   27     y 73.0 to 139.2       y 75.5 to 144.0
+Hop and modem    west                43     y 72.5 to 139.7       y 75.0 to 144.5
+AXI4-Lite        south               108    x 72.4 to 210.6       x 74.8 to 217.8
+Test             south               18     x 215.1 to 280.1      x 222.5 to 289.7
+===============  ==================  =====  ====================  ====================
+
+Macros sit flush with a die edge that has no pins where they fit, else in
+columns with a logic channel beside their pin edge. They are placed in R0 or
+MY only, so that their M4 pins face their logic. In the channel filter the
+first column is one logic channel (6.48 um) and two macro halos (1.08 um
+each) east of the tuning macro, and the last is flush with the east edge. The
+columns between are spread evenly, about 36.7 um apart in the block and
+28.7 um apart in the derivative. Signals route on M1 to M7, and M8 and M9
+carry the power mesh.
 
 8 Power grid
 ============
@@ -667,16 +711,17 @@ mesh.
 M8 and M9 carry the global mesh, fed at the block's M9 pins. Standard-cell
 rails on M1 and M2 reach the mesh by via stacks at a regular pitch, and each
 macro has a macro grid to its M4 supply pins. The static drop limit is 3% of
-the supply per rail, with 1.5 mW for each macro.
+the supply per rail, with 1.5 mW for each macro (25.5 mW in the block and
+28.5 mW in the derivative).
 
 9 Clock trees
 =============
 
 The clk_adc pin is at the inside corner, the centre of the outline's bounding
 box, and the two divider gates sit beside it. Below them are three subtrees.
-clk_adc and clk_d2 serve only the front end, and clk_d4 spans the die and its
-17 macros. Every cross-ratio register is in the front end, so the three trees
-need to agree only there. The budget at the slow corner is given below.
+clk_adc and clk_d2 serve only the front end, and clk_d4 spans the die and
+every macro. Every cross-ratio register is in the front end, so the three
+trees need to agree only there. The budget at the slow corner is given below.
 
 ================================================  ==============================
 Segment                                           Budget (ps)
@@ -721,7 +766,40 @@ reset synchronizer and stretch counter flip-flops are not in any chain, and no
 chain ends on a synchronizer's first stage. SDFHx1 has only an inverted
 output, so each chain inverts at every stage, and the shift test allows for it.
 
-12 Revisions
+12 Derivative btrx40
+====================
+
+btrx40 is the block with a fifth channel-filter slice, which lengthens the
+channel filter from 32 to 40 taps. It is built from the RTL of release 1.2,
+which includes ECO 1, with the define BTRX_CF_MACS = 5, so it refuses hop
+strobes for channels above 78 from its first release. Its ports, clocks,
+modes, reset sequence, port budgets, constraints and pin sides are those of
+the block, and it is held to the same timing, clock tree, power grid and IR
+drop targets. The table lists what differs.
+
+=============================  =============================  =============================
+Item                           btrx                           btrx40
+=============================  =============================  =============================
+CF_MACS, taps                  4, 32                          5, 40
+Macros                         17                             19, one more fakeregfile_32x46
+                                                              and one more fakeram7_64x21
+Planned size                   110,000 cells                  116,000 cells
+Coefficient table selects      5 to 8                         5 to 9
+Outline, pins                  section 7                      section 7, wider by 9.72 um
+Channel-filter columns         4                              5, closer together
+Macro power in the IR drop     25.5 mW                        28.5 mW
+Hop channels above 78          refused from release 1.2       refused
+=============================  =============================  =============================
+
+The extra slice adds one history and one coefficient macro to the clk_d4
+tree and lengthens the delay line by eight taps. The addition of the slices'
+partial sums and the output rounding of section 4.7 are unchanged. The table
+window reaches the fifth slice's coefficients at select 9 (interface
+specification, section 4.4). The derivative's flow adds 12 ps to the hold
+uncertainty at the macro clock pins, because its layout receives no ECO and
+the hold margin at the macro inputs must come from the flow's own repair.
+
+13 Revisions
 ============
 
 The releases of this document are listed below.
@@ -732,4 +810,7 @@ Release  Change
 1.1      the document as signed off
 1.2      ECO 1, hop strobes for channels 79 to 127 are refused and counted with
          the dropped strobes (sections 2.4, 5 and 6.1)
+1.3      the 40-tap derivative btrx40, with five channel-filter slices, 19
+         macros, a planned size of 116,000 cells and its own outline, beside
+         the block (sections 1, 4.1, 4.7, 5, 7, 8 and 12)
 =======  ======================================================================
