@@ -9,7 +9,10 @@ PHONOLITE-BTRX Interface Specification
 1 Ports
 =======
 
-The block has five interfaces. Port names begin with the interface's prefix.
+The block btrx and its 40-tap derivative btrx40 have the same ports, port
+timing and register map. At the bus they differ only in the number of
+channel-filter coefficient tables (section 4.4). The block has five interfaces. Port names
+begin with the interface's prefix.
 All data ports are sampled and driven at the rising edge of their clock. The
 table lists the ports in the order of the module header.
 
@@ -123,7 +126,8 @@ Response   Code    Cases
 OKAY       00      access performed
 SLVERR     10      write with axi_wstrb other than 1111; write to a read-only
                    register; any access to a clk_d4 register while the clk_d4
-                   side is in reset; table command refused (section 4.4)
+                   side is in reset; table command refused (sections 4.4 and
+                   4.5)
 DECERR     11      address not in the map
 =========  ======  ==============================================================
 
@@ -189,19 +193,32 @@ smaller than the tables. Software writes TBL_SEL, TBL_INDEX and, for a write,
 TBL_DATA0 and TBL_DATA1, then writes the command to TBL_CMD. The command is one
 access of one whole table word, of up to 64 bits, so no access is a
 read-modify-write. The write response to TBL_CMD is sent when the table access
-has finished; for a read, TBL_DATA0 and TBL_DATA1 then hold the word. The
-table select values are listed below.
+has finished; for a read, TBL_DATA0 and TBL_DATA1 then hold the word.
 
-=======  ================================  =======  ==========  ==================================
-Select   Table                             Index    Bits        Word
-=======  ================================  =======  ==========  ==================================
-0        tuning table                      0-127    64          specification, section 5
-1-4      weight macro 0 to 3               0-127    64          specification, section 4.6
-5-8      coefficients of slice 0 to 3      0-63     21          specification, section 4.7
-=======  ================================  =======  ==========  ==================================
+Select 5 + s reaches the coefficients of channel-filter slice s, for s = 0 to
+CF_MACS - 1. The block has four slices and the derivative five, so the last
+table is at select 8 in btrx and at select 9 in btrx40. The table select
+values are listed below.
 
-On a read of a 21-bit word, TBL_DATA0 bits [31:21] and TBL_DATA1 read as zero.
-On a write, the unused bits are ignored.
+=======  ================================  =======  =======  ====  ==================================
+Select   Table                             btrx     btrx40   Bits  Word
+=======  ================================  =======  =======  ====  ==================================
+0        tuning table                      0-127    0-127    64    specification, section 5
+1-4      weight macro 0 to 3               0-127    0-127    64    specification, section 4.6
+5-8      coefficients of slice 0 to 3      0-63     0-63     21    specification, section 4.7
+9        coefficients of slice 4           refused  0-63     21    specification, section 4.7
+10-15    none                              refused  refused
+=======  ================================  =======  =======  ====  ==================================
+
+The btrx and btrx40 columns give the valid indices. A TBL_CMD with a select
+past the last slice (9 to 15 in the block, 10 to 15 in the derivative) ends
+with SLVERR and changes nothing. TBL_SEL itself takes and returns any value
+from 0 to 15. On a read of a 21-bit word, TBL_DATA0 bits [31:21] and
+TBL_DATA1 read as zero. On a write, the unused bits are ignored.
+
+ID reads 0x42545258 in both products. Software that must tell them apart can
+issue a table read at select 9, with RUN at 0 and TBL_INDEX below 64, which
+ends with OKAY only in the derivative.
 
 4.5 Requests that meet
 ----------------------
@@ -215,7 +232,8 @@ Case                                                Outcome
 TBL_CMD while a retune reads the tuning macro or    the access waits until the macro is free, at most 2 clk_d4
 lms swaps weights                                   cycles per retune or swap
 TBL_CMD on a coefficient table with RUN set         SLVERR, nothing changed
-TBL_CMD with TBL_SEL above 8 or with TBL_INDEX      SLVERR, nothing changed
+TBL_CMD with TBL_SEL past the last slice (above 8   SLVERR, nothing changed
+in btrx, above 9 in btrx40) or with TBL_INDEX
 above 63 on a coefficient table
 TBL_CMD with a value other than 1 or 2              SLVERR, nothing changed
 any clk_d4 register access while the clk_d4 side    SLVERR at once, no request raised
@@ -257,4 +275,7 @@ Release  Change
 1.1      the document as signed off
 1.2      ECO 1, hop strobes for channels 79 to 127 are refused and counted with
          the dropped strobes (sections 3 and 4.3)
+1.3      the 40-tap derivative btrx40, whose fifth slice's coefficients are
+         at table select 9, so that a table command is refused from select 9
+         in btrx and from select 10 in btrx40 (sections 1, 4.4 and 4.5)
 =======  ======================================================================
