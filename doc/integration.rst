@@ -23,6 +23,11 @@ figures from ``make clock-report`` on the same layout; run 12's record gives
 the ECO layout's figures beside them. Every figure that rests on the macros'
 typical-only views is an estimate.
 
+The same sources also build the 40-tap derivative btrx40, handed over as
+release 1.3 with a fifth channel-filter slice and 19 macros. A chip takes
+one of the two products. Sections 1 to 8 give the block, and section 9 gives
+how to pick a product and what differs in the derivative.
+
 1 Outline and pins
 ==================
 
@@ -661,4 +666,152 @@ ECO stage                               eco/eco1.tcl keeps every wire but those 
                                         of kept clock-root wires stay in its own check (run 12)
 Routing memory                          detailed routing needs about 35 GB, so a routing run needs the
                                         machine to itself
+Derivative layout                       the figures of btrx40's layout listed in section 9.6 are not in
+                                        this document, and the record of run 13 will give them
 ======================================  ==============================================================
+
+9 Derivative btrx40
+===================
+
+9.1 Choosing a product
+----------------------
+
+btrx40 has the block's ports, port budgets, clocks, modes, resets, SDC
+exceptions and register map. It differs in its outline, pin positions,
+macros, power and timing models, and in the table selects of the Interface
+Specification, section 4.4. Both products describe a cell named ``btrx``,
+which is the LEF macro, the Verilog module, the Liberty cell and the GDS top
+cell in either set of views. A chip therefore instantiates exactly one
+product and takes all of its views from that product's folder. The table
+gives how each product is built and where its views are written.
+
+=======  =======  ==========================  ====================  =====================================
+Product  Release  Command                     Views                 Layout handed over
+=======  =======  ==========================  ====================  =====================================
+btrx     1.2      ``make signoff``            build/views/          ECO 1 on the layout of run 06
+btrx40   1.3      ``make signoff-btrx40``     build/btrx40/views/   the derivative's finished layout,
+                                                                    with no ECO
+=======  =======  ==========================  ====================  =====================================
+
+``make signoff`` builds and signs off the block's frozen layout and ECO 1's
+layout and leaves the derivative alone. ``make signoff-btrx40`` builds the
+derivative from the RTL of release 1.2 with five slices, writes its views,
+runs the project's own checks and the read-back of section 6.6 on them, and
+signs the layout off under its own locked limits. The views carry the
+product's name in their file names, as the table lists.
+
+===================  ==================================  ====================================
+View                 btrx, build/views/                  btrx40, build/btrx40/views/
+===================  ==================================  ====================================
+abstract             btrx.lef                            btrx40.lef
+netlist              btrx.v                              btrx40.v
+layout               btrx.gds                            btrx40.gds
+parasitics           btrx_<corner>.spef                  btrx40_<corner>.spef
+func models          btrx_<corner>.lib,                  btrx40_<corner>.lib,
+                     btrx_<corner>_early.lib             btrx40_<corner>_early.lib
+shift models         btrx_shift_<corner>.lib,            btrx40_shift_<corner>.lib,
+                     btrx_shift_<corner>_early.lib       btrx40_shift_<corner>_early.lib
+constraints          btrx_<mode>.sdc                     btrx40_<mode>.sdc
+clock reports        btrx_clocks_<corner>_<mode>.rpt     btrx40_clocks_<corner>_<mode>.rpt
+===================  ==================================  ====================================
+
+Here <corner> is slow, typ or fast and <mode> is func or shift. The Liberty
+library names carry the file name (btrx40_slow, for example), while the cell
+in every model is ``btrx``. The constraints of section 6.3 apply unchanged,
+with btrx40_<mode>.sdc in place of btrx_<mode>.sdc.
+
+9.2 Outline and abstract
+------------------------
+
+The derivative is a 292.68 x 146.34 um rectangle with its northeast quarter
+(146.34 x 73.17 um, x above 146.34 um and y above 73.17 um) left out, an
+area of 32,123.1 um2. The core is the L inset by 0.54 um (31,650.1 um2). The
+Block Specification, section 7, derives the outline, which is held fixed in
+the derivative's flow settings. btrx40.lef declares SIZE 292.68 BY 146.34,
+and its obstructions are the two rectangles (0, 0) to (292.68, 73.17) and
+(0, 73.17) to (146.34, 146.34) on the same layers as the block's. As in the
+block (section 1.3), the notch is free at every layer and the obstructions
+cover the pin shapes.
+
+9.3 Pins
+--------
+
+The pins keep the block's edges, layers, shapes, counts and order (section
+1.2), and move with the wider outline. The table gives the spans that the
+floorplan rule of the Block Specification, section 7, yields for the
+derivative. They were derived from the rule and have not yet been read from
+btrx40.lef.
+
+===============  ==========================  =====  =====  ===========================
+Interface        Edge                        Layer  Pins   Span along the edge (um)
+===============  ==========================  =====  =====  ===========================
+Converter        notch, east-facing          M4     27     y 75.5 to 144.0 at x 146.34
+Hop and modem    west                        M4     43     y 75.0 to 144.5
+AXI4-Lite        south                       M5     108    x 74.8 to 217.8
+Test             south                       M5     18     x 222.5 to 289.7
+===============  ==========================  =====  =====  ===========================
+
+The M9 supply straps keep the width, pitch and offsets of section 2.2, so
+the wider die holds more of them. Their number and lengths will be read from
+btrx40.lef in run 13.
+
+9.4 Macros
+----------
+
+The derivative has 19 macro instances, the block's 17 and a fifth
+channel-filter pair, u_chf.g_slice[4].u_slice.u_hist.u_ram
+(fakeregfile_32x46) and u_chf.g_slice[4].u_slice.u_coef.u_ram
+(fakeram7_64x21). The five channel-filter columns stand along the notch's
+south edge between the tuning macro and the east edge, about 28.7 um apart.
+As in the block, btrx40.gds references the three macro cells without
+defining them, so the chip's stream-out must supply the SRAM layouts for all
+19 instances. clk_d4 reaches 19 macros in place of 17.
+
+9.5 Power and IR drop
+---------------------
+
+The locked limits add 1.5 mW to the typical-view power of every macro in the
+sign-off's IR analysis. This gives 28.5 mW for the derivative's 19 macros,
+against the block's 25.5 mW in section 2.4. The derivative's total power,
+its workload current, its worst drop on each rail and the share of the 3%
+limit left for the chip come from its own sign-off and are not yet known.
+Both of the block's worst points lie at channel-filter macros south of the
+notch, and the derivative places a fifth column in that region, so the
+block's IR figures of section 2.3 must not be used for the derivative.
+
+9.6 Clocks, timing and figures to come
+--------------------------------------
+
+The derivative has the clock ports, uncertainties, divided clocks, port
+budgets, constraint files and exceptions of sections 3.1, 3.2 and 5, and its
+timing models have the arcs by port and the limits of sections 6.4 and 6.5.
+Its flow repairs hold with 12 ps more uncertainty at the macro clock pins,
+so that the margin of at least 12 ps at every macro input at the fast corner
+comes from the flow rather than from an ECO. ``make signoff-btrx40`` checks
+that margin with ``make macro-hold``. The floorplan stage swaps 5,431
+flip-flops for scan flip-flops, 38 of them synchronizer stages that stay out
+of the chains, so 5,393 flip-flops are chained, against the block's 5,305
+(section 7).
+
+The figures of sections 1 to 8 that rest on the layout are the block's and
+are not carried over to the derivative. The table lists them. The record of
+run 13, the derivative's sign-off, will give each of them, and they are left
+out of this document until then.
+
+=========================================================  ================
+Figure                                                     Section
+=========================================================  ================
+signal wire per layer and via count                        2.1
+supply strap count and lengths                             2.2, 9.3
+static IR drop per rail and the share left for the chip    2.3
+power at the workload and its parts                        2.4
+minimum pulse width slack of the divided clocks            3.2
+insertion delay per sink group, func and shift             3.3
+mean clock arrival and distance of the port registers      3.4
+reference pins of the port budgets                         5.1
+reference arrival in the timing models                     6.2
+model read-back against the layout                         6.6
+scan chain lengths                                         7
+hold slack at the macro inputs at the fast corner          8.3
+pin spans read from the abstract                           9.3
+=========================================================  ================
