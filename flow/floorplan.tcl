@@ -18,9 +18,9 @@ proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsP
 # W is the smallest multiple of OUTLINE_GRID (which puts H/2 on a row edge)
 # whose core holds cells and macros at CORE_UTIL_PLAN:
 #   core = (W - 2m)(W/2 - 2m) - W^2/8 = 3/8 W^2 - 3/2 W m + 4 m^2
-# The planning figures (6,000 um2 of cells, 3,034 um2 of macros, 54%) give
-# a core of 16,730 um2, so W = 213.84 um and H = 106.92 um. The first
-# synthesis of the RTL (13,702 um2 of cells) gives W = 290.52 um, H = 145.26 um.
+# The block's netlist (13,030 um2 of cells, 2,870 um2 of macros) gives
+# W = 282.96 um. The derivative's first synthesis (13,988.8 um2 and
+# 3,033.6 um2) gave W = 292.68 um, which its settings fix as DIE_WIDTH.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
