@@ -15,6 +15,8 @@ added four cases (R2-1 to R2-4). Each row names the failing case, its
 severity, the fix that the specification now carries and the test or run that
 covers it. A run that has not been made yet is marked as planned. Section 5
 holds the reading of ECO 1, which had the patched RTL and the frozen design.
+Section 6 holds the reading of the 40-tap derivative btrx40, which is built
+from ECO 1's patched RTL with five channel-filter slices.
 
 2 Findings
 ==========
@@ -286,3 +288,255 @@ E1-12   The comment of eco/eco1_rtl.patch gives the reason of interface section 
         that the tuning word and weights of a channel above 78 may never have been
         written.
 ======  ==============================================================================
+
+6 40-tap derivative
+===================
+
+The derivative btrx40 is the block with five channel-filter slices (40 taps,
+19 macros), built from ECO 1's patched RTL with BTRX_CF_MACS set to 5 (the
+implementation plan, section 13). The reading took the statement of work, the
+implementation plan, section 13, and the findings DV-1 to DV-5 that an earlier
+reading of that section raised. It took btrx40/config.mk, btrx40/design.json,
+btrx40/macro_hold.sdc, flow/config.mk, flow/floorplan.tcl,
+signoff/btrx40.toml with its limits and the Makefile's PRODUCT switch, and the
+derivative's first synthesis (118,500 cells) and floorplan database at
+W = 292.68 um with the logs of the floorplan and power-grid stages. Each case
+was worked by reasoning, by reading the floorplan database and, where a row
+names a run, by simulation of the patched RTL at five slices. No layout stage
+after the power grid, no timing of a placed or routed layout and no
+equivalence, gate-level, mutant or coverage run was made for this section, so
+every clock and hold figure below is the block's or an estimate from it. The
+review's benches and scripts are not part of the repository, apart from
+tests/cases/review40/chf40_vectors.py.
+
+6.1 Runs
+--------
+
+Every simulation used build/eco1/src from ``make eco1-src``, with
+-DBTRX_CF_MACS=5 unless the row says four slices, in Verilator 5.046 unless
+Icarus Verilog is named. V10 is a timing session on the floorplan database.
+The runs are listed below.
+
+====  ==============================================  ================================================================
+Run   Bench and stimulus                              Result
+====  ==============================================  ================================================================
+V1    tb/btrx_tb.sv, the nine runs of                 8 of 9 pass. axi fails with 4 errors, because select 9 answers
+      btrx40/design.json                              OKAY and reads back the written word (13579bdf reads 00179bdf),
+                                                      where the bench expects SLVERR above select 8
+V2    as V1 at four slices                            9 of 9 pass
+V3    signoff run signoff/btrx40.toml --only          design PASS, 14 of 14. bench FAIL, 13 of 14, on run test=axi as
+      lock,design,bench                               in V1. SIGNOFF FAIL
+V4    V1's bench built with --x-initial unique and    At five slices workload fails with 7 errors, hops with 6,
+      run with +verilator+rand+reset+2, seeds 1 to    reset_alone with 12 and axi with 4 in every seed, and
+      3, which fills the macros as the gate-level     refused_hops passes. At four slices workload and hops pass in
+      runs of sign-off do                             every seed
+V5    V1 on a copy of chf.v whose sum leaves out      as V1. workload, hops, refused_hops and the five reset runs
+      slice 4 (part < CF_MACS - 1)                    pass, so the fifth slice never reaches a checked output
+V6    tb/unit/chf_tb.v with SLICES = 5 in Icarus      700 outputs exact in every seed, 11 cycles from v_valid to
+      Verilog, vectors from                           w_valid, as at four slices with the bench's own vectors. On the
+      tests/cases/review40/chf40_vectors.py, seeds 1  copy of V5 it fails with 40, 17 and 24 errors
+      to 3
+V7    tb/unit/axi_regs_tb.sv at its default CF_MACS   UNIT PASS axi_regs
+      of 5
+V8    make PRODUCT=btrx40 hop-latency                 PASS, 23,778 ps lone and 23,762 ps queued against 34,160 ps, as
+                                                      the block
+V9    make PRODUCT=btrx40 xstate (Icarus Verilog),    Five slices fail with 40 unknown output samples and 40
+      and make PRODUCT=btrx xstate on rtl/            mismatching words, because the workload case writes no select 9
+                                                      and slice 4's coefficients stay unknown. Four slices pass
+V10   OpenROAD on the floorplan database with         clock uncertainty 20.0 ps at both macro clock pins in both
+      constraints/flow.sdc and                        sessions, in place of clk_d4's 8 ps
+      btrx40/macro_hold.sdc, fast-corner LVT and
+      SLVT views, report_checks -path_delay min into
+      u_retune.u_tune.u_ram and
+      u_chf.g_slice[4].u_slice.u_hist.u_ram, with
+      ideal and with propagated clocks
+====  ==============================================  ================================================================
+
+The project's floorplan and utilization checks were also run on the floorplan
+database. scripts/check_floorplan.tcl passed the outline, the utilization
+(55.5% after taps, tie cells and the scan swap), the 19 macros and the 196
+ports, and failed on the scan chains, which are stitched in global placement.
+scripts/check_utilization.tcl gave the line below.
+
+.. code-block:: text
+
+   PASS floorplan utilization 53.8% of the L-shaped core at W 292.68 um (cells 13989 + macros 3034 of 31650 um2), 54.2% one grid step narrower, target 54%
+
+6.2 Figures
+-----------
+
+The figures below compare the derivative's floorplan with the block's. The
+derivative's come from its floorplan database, and the block's from the same
+placement rules at W = 282.96 um.
+
+====================================================  ==================  ==================
+Figure                                                Block               Derivative
+====================================================  ==================  ==================
+outline (um)                                          282.96 x 141.48     292.68 x 146.34
+L-shaped core (um2)                                   29,568              31,650
+standard cells from synthesis (um2)                   13,030              13,989
+chf columns, history macro x origin (um)              166.32 to 276.34    171.17 to 286.03
+column pitch (um)                                     36.68               28.73
+rows between two columns, halos included (um)         30.59               22.67
+tuning macro to the first column (um)                 8.62                8.62
+clk_adc pin to the farthest core corner (um)          213.5               220.8
+clk_adc pin to the farthest macro clock pin (um)      about 201           208.2 (dec4 even)
+clk_adc pin to the last coefficient macro clock (um)  about 157           161.9
+flip-flops left for the eight chains                  5,305               5,393
+====================================================  ==================  ==================
+
+The block's clock report, in the record of run 11, section 5, gave the two
+lines below, which DV-8 reads.
+
+.. code-block:: text
+
+   PASS slow func clk_d4: insertion 347.2 ps at the latest flip-flop (limit 420)
+   PASS slow func clk_adc/clk_d4: skew 66.3 ps over 285 cross-ratio flip-flops (153 clk_adc, 132 clk_d4), 280.9 to 347.2 ps (limit 80)
+
+6.3 Cases
+---------
+
+The cases are listed below, most severe first. A severity of none marks a
+case that showed no fault.
+
+======  =========  ====================================================  ================================================  ==============================
+Id      Severity   Case and finding                                      Fix or disposition                                Covered by
+======  =========  ====================================================  ================================================  ==============================
+DV-6    serious    The derivative's verification still assumes four      The specification and the interface               V1, V3, V4, V5 and V9 repeated
+                   slices. tb/btrx_tb.sv sets LAST_SEL to 8, the         specification give the derivative's filter (40    on the fixed bench and cases
+                   reference model sets CF_MACS to 4, the cases of       taps) and selects (5 to 9 for slices 0 to 4,      (planned)
+                   tests/cases write selects 5 to 8 only, and            SLVERR above 9). The model takes the slice
+                   tb/xstate_tb.v replays the workload case. The axi     count, and model/gen_cases.py writes the
+                   run fails (V1, V3) and xstate fails (V9), so ``make   derivative's own workload and hops cases with
+                   ci``, which runs both for btrx40, fails at the        nonzero taps in every slice. btrx_tb.sv and
+                   present commit. Slice 4's coefficients are never      xstate_tb.v take the slice count from
+                   written, so its product is zero in two-state RTL and  BTRX_CF_MACS where it is defined (4 otherwise),
+                   no checked output depends on it (V5). With the        for LAST_SEL and the case folder. Sign-off
+                   macros filled at random, as in sign-off's gate-level  builds the bench with the design's defines, and
+                   runs, workload, hops and the reset runs fail (V4).    the block's bench is unchanged. The chf unit
+                   The specification (sections 4.1 and 4.7) and the      bench also runs at five slices with 40-tap
+                   interface specification (sections 4.4 and 4.5)        vectors. The fixed bench must fail on the copy
+                   describe 32 taps and selects 5 to 8 only              of V5
+DV-7    moderate   runs/signoff.csv has no row for btrx40. signoff's     No file change. A run of signoff/btrx40.toml      DV-1's run (planned)
+                   record check cannot run without one, and a check      with --record on the first complete layout
+                   that cannot run fails, so the first clean ``make      writes the rows, which are committed before
+                   signoff-btrx40`` ends in SIGNOFF FAIL even if every   DV-1's clean run, as run 12 did for ECO 1
+                   other check passes
+DV-8    moderate   Clock headroom against the longer reach. In the       No change before the first layout. If the report  clock report on the
+                   block's slow func report the latest cross-ratio       misses, the clk_adc root padding of               derivative's first routed
+                   flip-flop is the latest clk_d4 flip-flop (347.2 ps    flow/cts_repair.tcl, which now aims at the mean   layout (planned)
+                   in both lines), so the cross-ratio skew follows the   clk_d4 cross-ratio arrival, can aim nearer the
+                   clk_d4 reach. The plan's risk table and the           latest one, since clk_adc is at 303.9 ps against
+                   specification, section 9, assume that every           350. The risk table of the plan should give the
+                   cross-ratio register is in the front end. The reach   block's figures as the reason
+                   grows from 213.5 to 220.8 um. At the block's 1.63
+                   ps/um (347.2 ps over 213.5 um) the latest clk_d4
+                   sinks move by about 12 ps, against a headroom of
+                   13.7 ps across ratios (66.3 ps), 13.6 ps on
+                   flip-flops (66.4 ps) and 9.3 ps with macros (70.7
+                   ps). Insertion stays near 359 ps against 420
+DV-9    minor      The derivative's outline goal (die_area_um2 at most   The outline joins signoff/btrx40.limits.toml      lock check, once the limits
+                   42,840 um2) stands in signoff/btrx40.toml, outside    when the limits are next locked, and the goal     carry the outline
+                   the locked limits, so the lock check does not hold    then leaves btrx40.toml. No change to the size
+                   it. The block's outline joined its locked limits at
+                   RTL freeze. The locked limits also quote 115,683
+                   cells, which is run 01's synthesis at five slices of
+                   the RTL of that time. The derivative's first
+                   synthesis gave 118,500 cells, 1.02 times the planned
+                   116,000, within the size check
+DV-10   minor      ``make signoff-btrx40`` runs no broken input except   No change if the block's ``make signoff`` runs    checks-bad in the block's make
+                   the views' read-back. tests/cases/bad_floorplan.tcl   at the derivative's release commit. Otherwise     signoff
+                   and tests/cases/bad_final.tcl read build/flow, so     the two scripts take the database from
+                   checks-bad cannot be aimed at build/btrx40 as they    FLOW_BUILD, and signoff-btrx40 also makes
+                   stand. The derivative's own checks are the block's    checks-bad
+                   scripts with the settings of flow/config.mk
+DV-11   minor      Figures of the plan, section 13, are superseded by    The derivative's documents give the measured      reading
+                   the derivative's first synthesis and floorplan        figures, and the comment in flow/floorplan.tcl
+                   (section 6.2). The outline is 292.68 um and not       names run 01's synthesis
+                   about 289.44, the last column lies 9.7 um further
+                   east and not 6.5, the columns are 28.73 um apart and
+                   not 28.3, and the reach is 220.8 um and not 217.
+                   flow/floorplan.tcl says that the first synthesis
+                   gives W = 290.52 um, which is neither product's
+                   outline
+DV-12   none       The table port at five slices. axi_regs_d4 takes the  None                                              V1, V7
+                   last coefficient select as 4 + CF_MACS = 9 and chf
+                   accepts selects 5 to 9, with table_slice 0 to 4 and
+                   a 105-bit coefficient bus. Select 9 wrote and read
+                   back its 21-bit word, and selects 10 to 15 answer
+                   SLVERR
+DV-13   none       The 40-tap filter. Five 44-bit partial sums are       None                                              V6, with the reset between its
+                   added into 48 bits, where 40 products of 41 bits                                                        two runs
+                   need 47. The output comes 11 cycles after v_valid at
+                   four and at five slices, and the tag line is 11
+                   cycles long in both, so farrow and the retune
+                   counters see the same timing. A reset empties all
+                   five histories
+DV-14   none       ECO 1's hop-channel limit in the derivative.          None                                              V1, V4, V8. The final netlist
+                   Synthesis read build/eco1/src/rtl/hop_capture.v, and                                                    is DV-2's run
+                   refused_hops passes at five slices, also with the
+                   macros filled at random
+DV-15   none       Floorplan. The 19 macros are fixed in R0 or MY at     None. The estimate is judged by the first         check_floorplan and
+                   their planned edges, and slice 0's channel beside     placement and global route                        check_utilization on the
+                   the tuning macro is 8.62 um as in the block. Between                                                    floorplan database. Placement,
+                   columns 22.67 um of rows remain against 30.59 um.                                                       congestion and IR drop of the
+                   The fifth slice adds about 959 um2 of cells (13,989                                                     first layout (planned)
+                   less 13,030 um2), so five slices fill an estimated
+                   55% of the about 8,800 um2 of rows in the southeast
+                   quarter, against 46% in the block and a placement
+                   density of 66%. The converter (27 pins), modem and
+                   hop (43), AXI4-Lite (108, 74.84 to 217.84 um) and
+                   test pins (18, 222.49 to 289.69 um) are on their
+                   edges. The power-grid stage reported nine PDN-0110
+                   warnings (no via between M2 and M7) at x = 144.72 um
+                   beside the tuning macro's halo, with both supply
+                   nets connected
+DV-16   none       Macro-input hold. btrx40/macro_hold.sdc gives the 28  None. A change of clk_d4's uncertainty in         V10, and the macro-hold check
+                   macro clock pins 20 ps of hold and 113 ps of setup    func.sdc must also be made in macro_hold.sdc      of the final layout in both
+                   uncertainty. OpenSTA took 20.0 ps in place of                                                           modes (planned)
+                   clk_d4's 8 ps with ideal and with propagated clocks
+                   (V10). With the flow's 15 ps hold margin, repair
+                   aims at 27 ps there. The block lost 9.5 ps from flow
+                   to sign-off (15 to 5.5 ps), which leaves about 17.5
+                   ps against 12. The 113 ps repeats clk_d4's setup
+                   uncertainty of constraints/func.sdc, because a pin's
+                   uncertainty replaces its clock's
+DV-17   none       Scan. The floorplan swapped 5,431 flip-flops and      None                                              floorplan check at placement
+                   tied 38 synchronizer stages off, which leaves 5,393                                                     and scan-shift on the final
+                   for the eight chains. The chains are stitched at                                                        netlist (planned)
+                   global placement by the block's script, six on the
+                   clk_adc group, one on clk_cfg and one on clk_bt
+DV-18   none       Sign-off configuration. signoff/btrx40.toml differs   None beyond DV-7 and DV-9                         V3, and DV-1's run (planned)
+                   from signoff/btrx.toml in its name, design, files,
+                   the macro models of the patched copy and the outline
+                   goal. Modes, crossings, allowances and the inserted
+                   scan ports are the block's, which suits one RTL with
+                   a define. It includes signoff/btrx40.limits.toml,
+                   which equals the locked copy
+======  =========  ====================================================  ================================================  ==============================
+
+6.4 Findings of the plan's reading
+----------------------------------
+
+The findings DV-1 to DV-5 are covered as the table gives.
+
+======  =============  ==========================================================  ==================================================
+Id      Severity       Covered by                                                  Status
+======  =============  ==========================================================  ==================================================
+DV-1    serious        one clean run of ``make signoff-btrx40`` at the release     Planned. The run cannot pass before DV-6 and DV-7
+                       commit, and CI's time in a fresh clone of that commit       are done, and CI fails today (V3, V9)
+DV-2    serious        the bench's refused_hops run on the derivative's RTL and    Passes on the RTL (V1, also V4). The final netlist
+                       on its final netlist                                        is planned in DV-1's run, whose other gate-level
+                                                                                   runs fail until DV-6 is done (V4)
+DV-3    moderate       the clock report's clk_d4 skew with macros, and the         Planned. The margin's mechanism is DV-16 and the
+                       macro-hold check, on the derivative's final layout          skew headroom DV-8
+DV-4    minor          the clock report's insertion delay on the derivative's      Planned. The reach grows 7.3 um and not 5 um,
+                       final layout                                                about 12 ps at the block's rate (DV-8)
+DV-5    not a fault    the derivative's floorplan check and placement              The first column's channel is 8.62 um in the
+                                                                                   floorplan database, equal to the block's, and the
+                                                                                   floorplan check passed it (DV-15). The check at
+                                                                                   placement is planned
+======  =============  ==========================================================  ==================================================
+
+The fixes of DV-6 and DV-9 to DV-11 and the record of DV-7 were open when
+this section was written.
