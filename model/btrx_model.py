@@ -375,14 +375,19 @@ def lms(u5, estimate, table, weights, run=True):
 # Channel filter
 # -----------------------------------------------------------------------------
 
+# The block has four slices and the derivative btrx40 five.
 CF_MACS = 4
 CHF_TAPS = 8 * CF_MACS
 
 
-def chf(v, table, coefs):
-    """coefs maps a coefficient set to its CHF_TAPS s18 taps."""
-    hist_i = [0] * CHF_TAPS
-    hist_q = [0] * CHF_TAPS
+def chf(v, table, coefs, cf_macs=CF_MACS):
+    """coefs maps a coefficient set to its 8 * cf_macs s18 taps."""
+    taps = 8 * cf_macs
+    for coef_set, c in coefs.items():
+        if len(c) != taps:
+            raise ValueError(f"set {coef_set} has {len(c)} taps, the filter {taps}")
+    hist_i = [0] * taps
+    hist_q = [0] * taps
     out_i, out_q = [], []
     for vi, vq, epoch in zip(v.i.tolist(), v.q.tolist(), v.epoch.tolist()):
         hist_i = [vi] + hist_i[:-1]
@@ -456,6 +461,7 @@ class Config:
     bk_thresh: int = 0x1000
     bk_window: int = 0x8000
     lms_step: int = 6
+    cf_macs: int = CF_MACS
 
 
 @dataclass
@@ -487,7 +493,7 @@ def simulate(valid, i, q, landings, config, run=True):
     estimate = bkest(u5, config.bk_thresh, config.bk_window, config.lms_step)
     weights = {channel: list(taps) for channel, taps in config.weights.items()}
     v = lms(u5, estimate, table, weights, run)
-    w = chf(v, table, config.coefs)
+    w = chf(v, table, config.coefs, config.cf_macs)
     y = farrow(w, table)
     return Result(m, u1, u2, u3, u4, u5, estimate, v, w, y, table, weights)
 

@@ -56,20 +56,28 @@ def increment(channel):
     return round(channel_offset(channel) / SAMPLE_RATE * 2**32) & model.MASK32
 
 
-def lowpass(cutoff, window, gain):
-    """CHF_TAPS s18 taps, cutoff in Hz at 33.2 MS/s, DC gain exactly gain."""
-    position = np.arange(model.CHF_TAPS) - (model.CHF_TAPS - 1) / 2
-    ideal = np.sinc(2 * cutoff / OUTPUT_RATE * position) * window(model.CHF_TAPS)
+def lowpass(cutoff, window, gain, count=model.CHF_TAPS):
+    """count s18 taps, cutoff in Hz at 33.2 MS/s, DC gain exactly gain."""
+    position = np.arange(count) - (count - 1) / 2
+    ideal = np.sinc(2 * cutoff / OUTPUT_RATE * position) * window(count)
     taps = np.round(ideal / ideal.sum() * gain * 65536).astype(int)
-    taps[model.CHF_TAPS // 2] += gain * 65536 - taps.sum()
+    taps[count // 2] += gain * 65536 - taps.sum()
     assert np.abs(taps).max() < 1 << 17
     return [int(t) for t in taps]
 
 
-COEFS = {
-    0: lowpass(0.6e6, np.hamming, 2),
-    1: lowpass(0.8e6, np.blackman, 2),
-}
+def coef_sets(cf_macs):
+    count = 8 * cf_macs
+    return {
+        0: lowpass(0.6e6, np.hamming, 2, count),
+        1: lowpass(0.8e6, np.blackman, 2, count),
+    }
+
+
+COEFS = coef_sets(model.CF_MACS)
+
+# Slices of each product and the folder of its cases under tests/cases
+PRODUCTS = {"btrx": (4, ""), "btrx40": (5, "btrx40")}
 
 
 # -----------------------------------------------------------------------------
@@ -111,7 +119,7 @@ def tuning_word(inc, coef_set, step):
     return inc | (coef_set << 32) | (step << 35)
 
 
-def cfg_writes(tuning, weight_channels, coefs):
+def cfg_writes(tuning, weight_channels, coefs, cf_macs=model.CF_MACS):
     writes = []
 
     # tuning words
@@ -129,7 +137,7 @@ def cfg_writes(tuning, weight_channels, coefs):
             writes += [(TBL_INDEX, channel), (TBL_CMD, WRITE_WORD)]
 
     # channel-filter coefficients
-    for slice_ in range(model.CHF_TAPS // 8):
+    for slice_ in range(cf_macs):
         writes.append((TBL_SEL, 5 + slice_))
         for coef_set, taps in coefs.items():
             for tap in range(8):
@@ -158,22 +166,23 @@ def edge_for_stamp(target):
 # Cases
 # -----------------------------------------------------------------------------
 
-def plan_workload():
+def plan_workload(cf_macs):
     tuning = {CHANNEL_A: (increment(CHANNEL_A), 0, model.NOMINAL_STEP),
               CHANNEL_B: (increment(CHANNEL_B), 1, model.NOMINAL_STEP)}
-    writes = cfg_writes(tuning, [CHANNEL_A, CHANNEL_B], COEFS)
+    coefs = coef_sets(cf_macs)
+    writes = cfg_writes(tuning, [CHANNEL_A, CHANNEL_B], coefs, cf_macs)
     first = first_hop_edge(writes)
     start = (model.landing_stamp(first) + 64) // 32 * 32 + 32
     length = 10 * PERIOD
     hops = [(first, CHANNEL_A), (edge_for_stamp(start + length // 2), CHANNEL_B)]
-    return tuning, COEFS, writes, hops, start, length
+    return tuning, coefs, writes, hops, start, length
 
 
-def plan_hops():
+def plan_hops(cf_macs):
     tuning = {CHANNEL_A: (increment(CHANNEL_A), 0, model.NOMINAL_STEP),
               CHANNEL_B: (increment(CHANNEL_B), 0, model.NOMINAL_STEP)}
-    coefs = {0: COEFS[0]}
-    writes = cfg_writes(tuning, [CHANNEL_A, CHANNEL_B], coefs)
+    coefs = {0: coef_sets(cf_macs)[0]}
+    writes = cfg_writes(tuning, [CHANNEL_A, CHANNEL_B], coefs, cf_macs)
     first = first_hop_edge(writes)
     start = (model.landing_stamp(first) + 64) // 32 * 32 + 32
     length = 4 * PERIOD
@@ -197,8 +206,8 @@ def plan_hops():
 CASES = {"workload": plan_workload, "hops": plan_hops}
 
 
-def build(name):
-    tuning, coefs, writes, hops, start, length = CASES[name]()
+def build(name, cf_macs=model.CF_MACS):
+    tuning, coefs, writes, hops, start, length = CASES[name](cf_macs)
     valid, i, q = stimulus()
 
     # converter samples from sample 0
@@ -223,7 +232,7 @@ def build(name):
 
     config = model.Config(tuning, coefs, {CHANNEL_A: list(model.ZERO_WEIGHTS),
                                           CHANNEL_B: list(model.ZERO_WEIGHTS)},
-                          bk_thresh=THRESHOLD, lms_step=STEP)
+                          bk_thresh=THRESHOLD, lms_step=STEP, cf_macs=cf_macs)
     result = model.simulate(all_valid, all_i, all_q, landings, config)
 
     # expected words between the first and last non-zero one
@@ -257,17 +266,83 @@ def write_case(folder, files):
             handle.write("\n".join(lines) + "\n")
 
 
+# -----------------------------------------------------------------------------
+# Case list of the derivative
+# -----------------------------------------------------------------------------
+
+def case_row(name, files, timing):
+    meta = [int(line, 16) for line in files["meta.hex"]]
+    stamps = []
+    last = None
+    for hop in timing:
+        last = hop.stamp if hop.taken else last
+        stamps.append(f"{last:,}")
+    return [name, f"{meta[0]:,}", f"{meta[2]:,}", f"{meta[3]:,}", str(meta[4]), f"{meta[5]:,}",
+            str(meta[6]), stamps]
+
+
+def table(header, rows):
+    """reStructuredText simple table; the last column may hold several lines."""
+    cells = [[[text] for text in row[:-1]] + [row[-1]] for row in rows]
+    widths = [max([len(header[c])] + [len(line) for row in cells for line in row[c]]) for c in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in cells:
+        for number in range(max(len(cell) for cell in row)):
+            parts = [cell[number] if number < len(cell) else "" for cell in row]
+            lines.append("  ".join(text.ljust(width) for text, width in zip(parts, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def derivative_readme(rows):
+    for row in rows:
+        stamps = row[-1]
+        row[-1] = [", ".join(stamps[n:n + 4]) + ("," if n + 4 < len(stamps) else "")
+                   for n in range(0, len(stamps), 4)]
+    rule = ".. " + "=" * 75
+    return [
+        rule,
+        ".. README.rst  Cases of btrx40, written by model/gen_cases.py",
+        rule,
+        "",
+        "============",
+        "btrx40 cases",
+        "============",
+        "",
+        "These folders are written by ``python3 model/gen_cases.py`` and must not be",
+        "edited by hand. They hold the cases of tests/cases for the 40-tap derivative.",
+        "The stimulus, the channels and the pattern of hops are the block's. The",
+        "configuration writes the coefficient sets in all five slices (TBL_SEL 5 to",
+        "9), so it is longer and every hop comes later. Both sets are 40-tap low-pass",
+        "filters with the block's windows, cutoffs and DC gain. The testbench reads",
+        "these folders when BTRX_CF_MACS is 5.",
+        "",
+        "The figures of each case are given below.",
+        "",
+    ] + table(["Case", "C", "S0", "NS", "H", "E", "Invalid", "LAND_STAMP after each hop"], rows)
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--product", choices=list(PRODUCTS) + ["all"], default="all")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
-    for name in args.cases:
-        files, result, timing = build(name)
-        write_case(os.path.join(args.out, name), files)
-        stamps = ", ".join(str(hop.stamp) if hop.taken else "dropped" for hop in timing)
-        print(f"{name}: {len(files['cfg.hex'])} writes, {len(files['expect.hex'])} words, landings {stamps}")
+    products = list(PRODUCTS) if args.product == "all" else [args.product]
+    for product in products:
+        cf_macs, folder = PRODUCTS[product]
+        rows = []
+        for name in args.cases:
+            files, result, timing = build(name, cf_macs)
+            write_case(os.path.join(args.out, folder, name), files)
+            rows.append(case_row(name, files, timing))
+            stamps = ", ".join(str(hop.stamp) if hop.taken else "dropped" for hop in timing)
+            print(f"{product} {name}: {len(files['cfg.hex'])} writes, {len(files['expect.hex'])} words, "
+                  f"landings {stamps}")
+        if folder and args.cases == list(CASES):
+            write_case(os.path.join(args.out, folder), {"README.rst": derivative_readme(rows)})
 
 
 if __name__ == "__main__":

@@ -173,6 +173,52 @@ def test_weight_words():
 
 
 # -----------------------------------------------------------------------------
+# Channel filter
+# -----------------------------------------------------------------------------
+
+def test_chf_impulse_at_each_slice_count():
+    for cf_macs in (4, 5):
+        count = 8 * cf_macs
+        rng = np.random.default_rng(cf_macs)
+        taps = [int(t) for t in rng.integers(-2**17, 2**17, count)]
+        impulse = np.zeros(count + 8, dtype=int)
+        impulse[0] = 1 << 16
+        v = model.make_stream(impulse, -impulse, np.ones(count + 8, dtype=int))
+        table = [model.RESET_ENTRY, model.Entry(True, 5, 3, model.NOMINAL_STEP)]
+        w = model.chf(v, table, {3: taps}, cf_macs)
+        expected = [model.sat(t, 18) for t in taps] + [0] * 8
+        assert w.i.tolist() == expected
+        assert w.q.tolist() == [model.sat(-t, 18) for t in taps] + [0] * 8
+
+
+def test_chf_set_length_checked():
+    v = model.make_stream(np.zeros(4), np.zeros(4))
+    table = [model.RESET_ENTRY]
+    for cf_macs, count in ((4, 40), (5, 32)):
+        try:
+            model.chf(v, table, {0: [0] * count}, cf_macs)
+        except ValueError:
+            continue
+        raise AssertionError(f"{count} taps taken at {cf_macs} slices")
+
+
+def test_filter_sets_of_both_products():
+    for cf_macs in (4, 5):
+        sets = gen_cases.coef_sets(cf_macs)
+        for coef_set, taps in sets.items():
+            taps = np.asarray(taps)
+            assert len(taps) == 8 * cf_macs and taps.sum() == 2 << 16
+            k = np.arange(len(taps))
+            for frequency, bound in ((0.26e6, -1.0), (2.95e6, -30.0), (3.10e6, -30.0)):
+                gain = abs(np.sum(taps * np.exp(-2j * np.pi * frequency / OUTPUT_RATE * k))) / (2 << 16)
+                if bound > -10:
+                    assert 20 * math.log10(gain) > bound
+                else:
+                    assert 20 * math.log10(gain) < bound
+    assert gen_cases.COEFS == gen_cases.coef_sets(4)
+
+
+# -----------------------------------------------------------------------------
 # Farrow resampler
 # -----------------------------------------------------------------------------
 
@@ -269,14 +315,23 @@ def test_fourth_tag_waits_for_farrow():
 # -----------------------------------------------------------------------------
 
 def test_cases_reproducible(tmp_path):
-    for name in gen_cases.CASES:
-        files, _, _ = gen_cases.build(name)
-        again, _, _ = gen_cases.build(name)
-        assert files == again
-        gen_cases.write_case(tmp_path / name, files)
-        for file in files:
-            with open(tmp_path / name / file) as fresh, open(os.path.join(CASES, name, file)) as kept:
-                assert fresh.read() == kept.read(), f"{name}/{file} differs from the generator"
+    for product, (cf_macs, folder) in gen_cases.PRODUCTS.items():
+        rows = []
+        for name in gen_cases.CASES:
+            files, _, timing = gen_cases.build(name, cf_macs)
+            again, _, _ = gen_cases.build(name, cf_macs)
+            assert files == again
+            rows.append(gen_cases.case_row(name, files, timing))
+            gen_cases.write_case(tmp_path / folder / name, files)
+            for file in files:
+                with open(tmp_path / folder / name / file) as fresh, \
+                        open(os.path.join(CASES, folder, name, file)) as kept:
+                    assert fresh.read() == kept.read(), f"{product} {name}/{file} differs from the generator"
+        if folder:
+            gen_cases.write_case(tmp_path / folder, {"README.rst": gen_cases.derivative_readme(rows)})
+            with open(tmp_path / folder / "README.rst") as fresh, \
+                    open(os.path.join(CASES, folder, "README.rst")) as kept:
+                assert fresh.read() == kept.read(), f"{product} README.rst differs from the generator"
 
 
 def test_workload_figures():
@@ -287,3 +342,50 @@ def test_workload_figures():
     assert files["expect.hex"][-1] != "00000000"
     assert all(hop.stamp % 4 == 1 for hop in timing)
     assert meta[7] < meta[2] < meta[8] < meta[2] + meta[3]
+
+
+def coefficient_writes(files):
+    """(select, index) -> data of every table write in cfg.hex"""
+    written = {}
+    select = index = data = 0
+    for line in files["cfg.hex"]:
+        address, value = int(line[:3], 16), int(line[3:], 16)
+        if address == gen_cases.TBL_SEL:
+            select = value
+        elif address == gen_cases.TBL_INDEX:
+            index = value
+        elif address == gen_cases.TBL_DATA0:
+            data = value
+        elif address == gen_cases.TBL_CMD and value == gen_cases.WRITE_WORD:
+            written[(select, index)] = data
+    return written
+
+
+def test_derivative_cases():
+    for name in gen_cases.CASES:
+        block, _, _ = gen_cases.build(name, 4)
+        derivative, _, timing = gen_cases.build(name, 5)
+        meta = [int(line, 16) for line in derivative["meta.hex"]]
+        written = coefficient_writes(derivative)
+        used = {index // 8 for select, index in written if select >= 5}
+
+        # one more select and three writes a tap of each set in use
+        assert meta[0] == len(derivative["cfg.hex"]) == len(block["cfg.hex"]) + 1 + 3 * 8 * len(used)
+        assert derivative["adc.hex"] == block["adc.hex"]
+        assert [line[-2:] for line in derivative["hops.hex"]] == [line[-2:] for line in block["hops.hex"]]
+        assert derivative["expect.hex"] != block["expect.hex"]
+        assert derivative["expect.hex"][0] != "00000000" and derivative["expect.hex"][-1] != "00000000"
+
+        # tap 8s + t of set S in slice s at address 8S + t
+        sets = gen_cases.coef_sets(5)
+        for coef_set in used:
+            for tap in range(40):
+                key = (5 + tap // 8, 8 * coef_set + tap % 8)
+                assert written[key] == sets[coef_set][tap] & 0x3FFFF
+        assert max(select for select, _ in written) == 9
+
+        hop_count = len(timing)
+        assert meta[4] == hop_count and len(meta) == 7 + hop_count
+        if name == "workload":
+            assert 300 <= meta[5] <= 330
+            assert meta[7] < meta[2] < meta[8] < meta[2] + meta[3]
