@@ -18,7 +18,15 @@ module btrx_tb;
   localparam longint D4_P   = 4 * ADC_P;
   localparam longint LCM_P  = 7351092;
   localparam longint REL0   = 94100;
-  localparam int     LAST_SEL = 8;
+
+  // The derivative btrx40 gives its slice count to the RTL and the bench as a
+  // define, since the bench may not override the design's parameters.
+`ifdef BTRX_CF_MACS
+  localparam int     CF_MACS  = `BTRX_CF_MACS;
+`else
+  localparam int     CF_MACS  = 4;
+`endif
+  localparam int     LAST_SEL = 4 + CF_MACS;
 
   localparam longint ADC_MIN = 4 * ADC_P;
   localparam longint BT_MIN  = 4 * BT_P;
@@ -1299,7 +1307,16 @@ module btrx_tb;
     logic [31:0] d0;
     logic [31:0] d1;
     case_name = name;
-    dir = {"tests/cases/", name, "/"};
+    case (CF_MACS)
+      4: dir = {"tests/cases/", name, "/"};
+      5: dir = {"tests/cases/btrx40/", name, "/"};
+      default: begin
+        fail("case.files", $sformatf("no cases for %0d channel-filter slices", CF_MACS));
+        $display("BENCH FAIL");
+        $finish;
+        return;
+      end
+    endcase
     files = '{"meta.hex", "cfg.hex", "adc.hex", "hops.hex", "expect.hex"};
     foreach (files[i]) begin
       if (!file_exists({dir, files[i]})) begin
@@ -2176,7 +2193,7 @@ module btrx_tb;
     int keys [$];
     need('{"axi.reset_value", "axi.rw", "axi.addr_low_bits", "axi.slverr_read_only", "axi.bk_offset_zero_input",
            "axi.slverr_strobe", "axi.decerr", "axi.decerr_no_change", "axi.table_window", "axi.slverr_table",
-           "axi.coef_run", "axi.write_first", "axi.ready_delay", "axi.invalid_count", "axi.core_reset",
+           "axi.last_slice", "axi.slverr_past_last", "axi.coef_run", "axi.write_first", "axi.ready_delay", "axi.invalid_count", "axi.core_reset",
            "axi.slverr_core_reset", "axi.table_kept_in_reset"});
 
     watchdog_ps = 300_000_000;
@@ -2330,6 +2347,41 @@ module btrx_tb;
     end
     tbl_verify("axi.slverr_table", keys);
 
+    // every coefficient set of the last slice
+    for (int i = 0; i < 64; i++)
+      tbl_write("axi.last_slice", LAST_SEL, i, pattern(LAST_SEL, i, 11));
+    for (int i = 0; i < 64; i++) begin
+      tbl_read("axi.last_slice", LAST_SEL, i, w);
+      expect_eq("axi.last_slice", w, tbl_shadow[tkey(LAST_SEL, i)],
+                $sformatf("set %0d tap %0d of slice %0d read back", i / 8, i % 8, CF_MACS - 1));
+    end
+
+    // Every select past the last slice is refused. The word at the same index of the last
+    // slice is read back after each one, since a short select decode would land there.
+    begin
+      int probes [4];
+      logic [63:0] other;
+      probes = '{0, 1, 37, 63};
+      for (int sel = LAST_SEL + 1; sel <= 15; sel++) begin
+        foreach (probes[i]) begin
+          other = ~tbl_shadow[tkey(LAST_SEL, probes[i])];
+          tbl_write("axi.slverr_past_last", sel, probes[i], other, SLVERR);
+          tbl_read("axi.slverr_past_last", sel, probes[i], w, SLVERR);
+          expect_eq("axi.slverr_past_last", w, other, $sformatf("table window after a refused read of select %0d", sel));
+          tbl_read("axi.slverr_past_last", LAST_SEL, probes[i], w);
+          expect_eq("axi.slverr_past_last", w, tbl_shadow[tkey(LAST_SEL, probes[i])],
+                    $sformatf("slice %0d word %0d after a refused write to select %0d", CF_MACS - 1, probes[i], sel));
+        end
+      end
+      keys.delete();
+      for (int sel = 0; sel <= LAST_SEL; sel++)
+        foreach (probes[i])
+          keys.push_back(tkey(sel, probes[i]));
+      for (int i = 0; i < 64; i++)
+        keys.push_back(tkey(LAST_SEL, i));
+      tbl_verify("axi.slverr_past_last", keys);
+    end
+
     // coefficient tables with RUN set and clear
     wr("axi.coef_run", A_CTRL, 32'd1);
     for (int sel = 5; sel <= LAST_SEL; sel++) begin
@@ -2459,7 +2511,7 @@ module btrx_tb;
       keys.push_back(tkey(0, own_ch[i]));
     foreach (case_ch[i])
       keys.push_back(tkey(0, case_ch[i]));
-    for (int s = 5; s <= 9; s++)
+    for (int s = 5; s <= LAST_SEL; s++)
       for (int t = 0; t < 16; t += 5)
         keys.push_back(tkey(s, t));
   endtask
