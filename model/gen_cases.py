@@ -195,11 +195,20 @@ def plan_hops(cf_macs):
         if stamps[0] // 32 == stamps[1] // 32 and stamps[0] % 32 != 31:
             break
         edge += 1
+    # The last hop lands B on tag 2, as the second hop of workload does. It is
+    # moved until it lands at the other clk_d4 cycle parity within the frame,
+    # so that the two cases see tag 2's set taken at both.
+    workload_hops = plan_workload(cf_macs)[3]
+    other = model.retune_timing(workload_hops)[1].stamp
+    last = edge_for_stamp(start + 13000)
+    while (model.landing_stamp(last) // 4 - other // 4) % 2 == 0:
+        last += 1
+
     hops = [(first, CHANNEL_A),
             (edge, CHANNEL_B), (edge + 1, CHANNEL_A), (edge + 2, 5),
             (edge_for_stamp(start + 6500), CHANNEL_B),
             (edge_for_stamp(start + 10000), CHANNEL_A),
-            (edge_for_stamp(start + 13000), CHANNEL_B)]
+            (last, CHANNEL_B)]
     return tuning, coefs, writes, hops, start, length
 
 
