@@ -389,3 +389,11 @@ def test_derivative_cases():
         if name == "workload":
             assert 300 <= meta[5] <= 330
             assert meta[7] < meta[2] < meta[8] < meta[2] + meta[3]
+
+
+def test_tag_2_at_both_parities():
+    for cf_macs in (4, 5):
+        _, _, workload = gen_cases.build("workload", cf_macs)
+        _, _, hops = gen_cases.build("hops", cf_macs)
+        assert workload[1].epoch & 3 == 2 and hops[-1].epoch & 3 == 2
+        assert (workload[1].stamp // 4 - hops[-1].stamp // 4) % 2 == 1
