@@ -8,6 +8,19 @@ module xstate_tb;
   localparam REL0  = 94100;
   localparam WORDS = 40;
 
+  // The derivative btrx40 gives BTRX_CF_MACS = 5 and has its own cases.
+`ifdef BTRX_CF_MACS
+`define XSTATE_CASE "tests/cases/btrx40/workload/"
+  initial begin
+    if (`BTRX_CF_MACS != 5) begin
+      $display("FAIL xstate: no cases for %0d channel-filter slices", `BTRX_CF_MACS);
+      $finish;
+    end
+  end
+`else
+`define XSTATE_CASE "tests/cases/workload/"
+`endif
+
   // ---------------------------------------------------------------------------
   // Ports and design
   // ---------------------------------------------------------------------------
@@ -282,11 +295,11 @@ module xstate_tb;
   reg [31:0] status;
 
   initial begin
-    $readmemh("tests/cases/workload/meta.hex", meta);
-    $readmemh("tests/cases/workload/cfg.hex", cfg, 0, meta[0] - 1);
-    $readmemh("tests/cases/workload/adc.hex", adc, 0, meta[1] - 1);
-    $readmemh("tests/cases/workload/hops.hex", hops, 0, meta[4] - 1);
-    $readmemh("tests/cases/workload/expect.hex", words, 0, meta[5] - 1);
+    $readmemh({`XSTATE_CASE, "meta.hex"}, meta);
+    $readmemh({`XSTATE_CASE, "cfg.hex"}, cfg, 0, meta[0] - 1);
+    $readmemh({`XSTATE_CASE, "adc.hex"}, adc, 0, meta[1] - 1);
+    $readmemh({`XSTATE_CASE, "hops.hex"}, hops, 0, meta[4] - 1);
+    $readmemh({`XSTATE_CASE, "expect.hex"}, words, 0, meta[5] - 1);
 
     #(REL0 + 40 * 1882);
     status = 32'd1;
