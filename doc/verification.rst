@@ -69,8 +69,9 @@ files agree with this rule.
 3 Case files
 ============
 
-The reference model writes one folder per case under tests/cases. Every file
-holds hexadecimal words for ``$readmemh``, one per line. The files are listed
+The reference model writes one folder per case under tests/cases, and the
+derivative's cases under tests/cases/btrx40 (section 13). Every file holds
+hexadecimal words for ``$readmemh``, one per line. The files are listed
 below.
 
 ===========  =====  ===========================================================
@@ -109,8 +110,9 @@ Run                         Time (s)   Content
                                        adaptation on, a fourth quick landing
 +test=axi                   0.14       reset values, every RW register, read-only writes,
                                        partial strobes, 16 to 24 unmapped addresses, every table
-                                       select, refused table commands, coefficient access with
-                                       RUN set and clear, write and read in one cycle, slow
+                                       select, refused table commands, every coefficient word of
+                                       the last slice, every select past it, coefficient access
+                                       with RUN set and clear, write and read in one cycle, slow
                                        ready, INVALID_COUNT, accesses in rst_adc_n
 +test=reset_alone           1.35       workload with rst_cfg_n in a read and rst_bt_n with a
                                        strobe inside after one and two hops, then rst_adc_n and
@@ -460,3 +462,131 @@ The bench has the following known gaps:
    out_fifo, bkest and chf, none in hop_capture. The default draw, which
    sign-off uses, and the draws of seeds 1 and 2 met both bars, and every
    mutant of hop_capture in the three draws was caught.
+
+13 Derivative btrx40
+====================
+
+13.1 Configuration
+------------------
+
+btrx40 is the ECO 1 design with five channel-filter slices (40 taps and 19
+macros). Its design description gives the define BTRX_CF_MACS = 5 to the RTL
+and to the testbench alike. The testbench may not override the design's
+parameters, so it takes its slice count from the same define, and has four
+slices without it. The derivative runs ECO 1's patched testbench, which gives
+the eight runs of section 4 and refused_hops of section 12. The table lists
+what the slice count changes in the testbench.
+
+====================  ==========================  ==========================
+Item                  Block                       btrx40
+====================  ==========================  ==========================
+coefficient selects   5 to 8                      5 to 9
+refused selects       9 to 15                     10 to 15
+case folders          tests/cases                 tests/cases/btrx40
+runs                  8, and 9 with ECO 1         9
+====================  ==========================  ==========================
+
+The Interface Specification, sections 4.4 and 4.5, gives the block's selects.
+The testbench places the last coefficient select at 4 + CF_MACS, as the
+derivative's configuration sets it.
+
+The runs of the derivative and their times on the sign-off build, one run
+at a time on this machine, are given below. They took 15.5 s together, and
+the sign-off command's own figure was 14.9 s. The axi run of the block took
+0.31 s before the checks of section 13.3 were added and 0.65 s after, on the
+same machine.
+
+==========================  =========
+Run                         Time (s)
+==========================  =========
++test=workload              0.76
++test=hops                  1.68
++test=axi                   0.74
++test=reset_alone           2.64
++test=reset_sweep_axi       2.25
++test=reset_sweep_hop       2.41
++test=reset_all +seed=1     2.18
++test=reset_all +seed=2     2.04
++test=refused_hops          0.80
+==========================  =========
+
+13.2 Cases
+----------
+
+The reference model takes the slice count as a setting, four unless given.
+workload and hops are the only cases whose words pass through the channel
+filter, and the derivative has its own copy of both. They keep the block's
+stimulus, channels and hop pattern with 40-tap coefficient sets, and the
+configuration also writes slice 4, so the hops come later. The last hop of
+hops is moved until tag 2's coefficient set is taken at both clk_d4 cycle
+parities of the u5 frame across the two cases, as the block's cases already
+do. The case list is given in the README of tests/cases/btrx40.
+
+13.3 Last slice and selects past it
+-----------------------------------
+
+The axi run of both products has two more checks, from the Interface
+Specification, section 4.5. They are given below.
+
+=======================  ===============================================================
+Check                    Rule
+=======================  ===============================================================
+axi.last_slice           all 64 words of the last slice (eight sets of eight taps) are
+                         written with RUN clear and read back
+axi.slverr_past_last     for every select past the last slice, at indices 0, 1, 37 and
+                         63, a table write and a table read end SLVERR, TBL_DATA0 and
+                         TBL_DATA1 keep the written word, and the last slice's word at
+                         the same index reads back unchanged; the probed words of every
+                         table and the whole last slice are then read back
+=======================  ===============================================================
+
+The check was seen to fail on the derivative with a testbench that took
+select 9 for one past the last slice. The axi run ended with
+``BENCH FAIL: 40 errors in test axi``, the first being
+``axi.slverr_past_last: response to a write of 00000002 to 050: expected
+0x2, got 0x0``, and the read of slice 4 word 0 after it returned the word
+written through select 9.
+
+13.4 Results
+------------
+
+The results below were made at commit f5be073 with Verilator 5.046 under
+the sign-off command, after ``make eco1-src``. The output-rate figure of the
+workload run must lie within 33.15 to 33.25 clk_d4 cycles per output.
+
+==================================================================  ==================================
+Command                                                             Result
+==================================================================  ==================================
+``signoff run signoff/btrx40.toml --only lock,design,bench``        9 runs pass,
+                                                                    ``FIGURE d4_cycles_per_output
+                                                                    33.1811``
+``signoff run signoff/btrx40.toml --only mutants,coverage``         28 of 30 mutants caught (93.3%),
+                                                                    19 of 20 in control logic (95%),
+                                                                    99.8% of lines, 98.8% of branches
+==================================================================  ==================================
+
+The first mutants run of the derivative caught 27 of 30. The fourth
+survivor made bit 1 of tag 2's coefficient set in the retune epoch table
+toggle in every clk_d4 cycle. chf takes the set once per eight-cycle frame,
+so only the parity of the landing in the frame decides what it reads, and
+both of the derivative's tag 2 landings that reach chf had the same parity.
+The hops case was changed as section 13.2 gives, and the hops run now
+catches that mutant.
+
+The three survivors that remain are those of section 7 (hb3 u3_valid stuck
+at 1, one reset bit of the lms d_line, chf frame_set taken in every cycle),
+and each changes nothing that reaches a port for the reasons given there.
+The branches not reached are those of section 7. lock was not applicable,
+because this checkout has no locked copy to compare.
+
+The same command on the block (``signoff run signoff/btrx.toml --only
+mutants,coverage``) at the same commit gave equal figures: 28 of 30 and 19
+of 20 caught, with the same three survivors, and the same coverage. The
+block's draw holds the same epoch_set mutant, which its hops run already
+caught.
+
+The four-state test of section 8.2 reads the derivative's workload case
+when it is built with the define. With the block's case it had failed on
+the derivative with 40 unknown output samples, because slice 4 was never
+written. It now passes on the derivative with the 40 words exact, and
+``make PRODUCT=btrx40 xstate-bad`` still fails as required.
