@@ -13,7 +13,7 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 # ------------------------------------------------------------------------------
 # Sizes are in pixels. Text widths are estimated from DejaVu Sans advances,
 # since the script cannot measure the font that ImageMagick renders.
-set image_width  800
+set image_width  [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
 set edge_gap     10
 set font         DejaVu-Sans
 set bold_font    DejaVu-Sans-Bold
@@ -574,7 +574,7 @@ proc format_count {count} {
 # Top right if it is clear of the block and the labels there, else below the
 # block, for which the canvas and its background (the first drawing lines)
 # are made taller.
-set title "btrx floorplan, [file tail $::env(PICTURE_ODB)]"
+set title "[expr {[info exists ::env(PICTURE_NAME)] ? $::env(PICTURE_NAME) : "btrx"}] floorplan, [file tail $::env(PICTURE_ODB)]"
 set entries [list [list cells "[format_count $cells] cells, density"] [list macro "SRAM macro"] [list clock "clock pin"]]
 foreach {interface pattern color} $interfaces {
   set count [llength [lsearch -all -index 1 -exact $pins $interface]]
