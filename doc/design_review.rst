@@ -402,12 +402,12 @@ case that showed no fault.
 ======  =========  ====================================================  ================================================  ==============================
 Id      Severity   Case and finding                                      Fix or disposition                                Covered by
 ======  =========  ====================================================  ================================================  ==============================
-DV-6    serious    The derivative's verification still assumes four      The specification and the interface               V1, V3, V4, V5 and V9 repeated
-                   slices. tb/btrx_tb.sv sets LAST_SEL to 8, the         specification give the derivative's filter (40    on the fixed bench and cases
-                   reference model sets CF_MACS to 4, the cases of       taps) and selects (5 to 9 for slices 0 to 4,      (planned)
-                   tests/cases write selects 5 to 8 only, and            SLVERR above 9). The model takes the slice
-                   tb/xstate_tb.v replays the workload case. The axi     count, and model/gen_cases.py writes the
-                   run fails (V1, V3) and xstate fails (V9), so ``make   derivative's own workload and hops cases with
+DV-6    serious    The derivative's verification still assumes four      The specification and the interface               fixed in the bench and cases:
+                   slices. tb/btrx_tb.sv sets LAST_SEL to 8, the         specification give the derivative's filter (40    V1 and V3 pass (14 of 14), V9
+                   reference model sets CF_MACS to 4, the cases of       taps) and selects (5 to 9 for slices 0 to 4,      passes, and V5's copy fails
+                   tests/cases write selects 5 to 8 only, and            SLVERR above 9). The model takes the slice        workload (7 errors) and hops
+                   tb/xstate_tb.v replays the workload case. The axi     count, and model/gen_cases.py writes the          (6); V4 is sign-off's gatesim
+                   run fails (V1, V3) and xstate fails (V9), so ``make   derivative's own workload and hops cases with     on the final netlist (planned)
                    ci``, which runs both for btrx40, fails at the        nonzero taps in every slice. btrx_tb.sv and
                    present commit. Slice 4's coefficients are never      xstate_tb.v take the slice count from
                    written, so its product is zero in two-state RTL and  BTRX_CF_MACS where it is defined (4 otherwise),
@@ -539,4 +539,7 @@ DV-5    not a fault    the derivative's floorplan check and placement           
 ======  =============  ==========================================================  ==================================================
 
 The fixes of DV-6 and DV-9 to DV-11 and the record of DV-7 were open when
-this section was written.
+this section was written. DV-6 was then fixed in the model, the cases and the
+bench (verification plan, section 13), and V1, V3, V5 and V9 were repeated as
+its row gives. The chf unit bench at five slices (V6) was run in this reading
+only and is not part of ``make units``.
