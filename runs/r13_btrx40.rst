@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. r13_btrx40.rst  the 40-tap derivative btrx40, first synthesis to layout
+.. ===========================================================================
+
+==========================================
+Run 13: The 40-Tap Derivative btrx40
+==========================================
+
+1 Configuration
+===============
+
+btrx40 is the block with five channel-filter slices (40 taps, 19 macros). It
+is built from ECO 1's patched copy of the RTL (build/eco1/src), so the
+hop-channel limit of release 1.2 is part of its synthesis, with
+BTRX_CF_MACS = 5 given in btrx40/design.json and in btrx40/config.mk. The
+define enters rtl/btrx.v on the parameter's own line, so no line of the
+block's RTL moves. The block's synthesis at that commit gave the netlist of
+runs 06, 10 and 11 again (SHA-256 4fe1f562..., 110,049 cells).
+
+``make signoff-btrx40`` builds the derivative into build/btrx40 with the
+block's stages, constraints and settings. It differs from the block in the
+fixed outline (DIE_WIDTH), the design description, and
+btrx40/macro_hold.sdc, which the flow reads after the SDC (section 4).
+
+2 First synthesis
+=================
+
+The first synthesis used the block's ORFS settings on the patched copy at
+five slices. The table gives its figures beside the block's.
+
+================================================  ==============  ==============
+Figure                                            Block           btrx40
+================================================  ==============  ==============
+cells (Yosys statistics)                          110,049         118,500
+chip area, macros included (um2)                  15,634.9        16,732.6
+standard-cell area at the floorplan (um2)         13,030          13,988.8
+macro area (um2)                                  2,870           3,033.6
+macros                                            17              19
+flip-flops swapped to scan flip-flops             5,343           5,431
+flip-flops on the eight scan chains               5,305           5,393
+synthesis time, one thread (this machine)         15:00           16:48
+================================================  ==============  ==============
+
+The derivative has 2.2% more cells than the 116,000 of its locked planned
+size, which the size check allows (1.5 times). Both syntheses ran side by
+side, each with ABC on one core. This machine takes about twice the time of
+the one that ran releases 1.0 to 1.2 (6:50 for the block in run 11).
+
+3 Floorplan
+===========
+
+flow/floorplan.tcl sized the outline by the block's rule: the smallest
+multiple of 1.08 um for W whose L-shaped core holds cells and macros at 54%.
+
+.. code-block:: text
+
+   Outline: cells 13988.8 um2 + macros 3033.6 um2 at 54% need 31523.0 um2 -> W 292.68 um, H 146.34 um, core 31650.1 um2
+
+The outline is then fixed as DIE_WIDTH = 292.68 um in btrx40/config.mk, and
+signoff/btrx40.toml bounds the bounding box (42,830.8 um2) by a goal of
+42,840 um2. The table compares the outlines.
+
+====================================================  ==================  ==================
+Figure                                                Block               btrx40
+====================================================  ==================  ==================
+outline (um)                                          282.96 x 141.48     292.68 x 146.34
+bounding box (um2)                                    40,033              42,831
+L-shaped core (um2)                                   29,568              31,650
+chf columns, history macro x origin (um)              166.32 to 276.34    171.17 to 286.03
+column pitch (um)                                     36.68               28.73
+====================================================  ==================  ==================
+
+The same script placed the 19 macros by query, the tuning macro at the inside
+corner and five chf columns from its east side to the east edge, and every
+port on the block's edges. runs/btrx40_floorplan.png shows the placed
+database of section 4. The floorplan check passed on it:
+
+.. code-block:: text
+
+   pass die 292.68 x 146.34 um without its northeast quarter
+   pass utilization 54.8% of the L-shaped core (31650 um2)
+   pass 19 macros checked for orientation, region and halo
+   pass 196 ports checked for edge and layer
+   pass signal routing up to M7
+   pass 5393 flops on 8 chains
+
+4 Macro-input hold in the flow
+==============================
+
+The block's flow repaired hold with a 15 ps margin after the tree and after
+global route, and sign-off still read +5.5 ps at the worst macro input at FF,
+which took ECO 1's delay cells to reach the 12 ps margin. The derivative must
+meet that margin without an ECO, and its macro clock pins stay balanced with
+the flip-flops (flow/macro_taps.tcl aims each macro's clock at the middle of
+its domain's flip-flop arrivals and never earlier).
+
+btrx40/macro_hold.sdc gives the macro clock pins 20 ps of hold uncertainty
+in place of clk_d4's 8 ps, so the flow's hold repair aims at 27 ps at every
+macro input, 12 ps more than elsewhere. A pin's uncertainty replaces its
+clock's in OpenSTA, so the file sets clk_d4's setup uncertainty (113 ps) on
+the same pins again. A timing session on the floorplan database showed the
+20 ps at the macro pins for hold and 113 ps for setup. Sign-off and the
+own checks read constraints/func.sdc and shift.sdc only.
+
+5 CI
+====
+
+``.ci/run`` at ed0726b in a fresh clone with an empty HOME passed in
+1,612 s (26.9 min). It ran at nice 19 beside the clock-tree stage of section
+6 on this machine. The derivative's synthesis (16:50) and the block's
+(16:07) ran side by side, and either chain of synthesis, global placement
+(4:03 and 4:16) and the early sign-off run is about 25 minutes here, so the
+20-minute aim is missed on this machine by the synthesis time alone. CI runs
+every part of the derivative that section 3 of the statement asks for: its
+lock, design and bench checks, its hop-latency and four-state tests, its
+flow through CI placement, the floorplan check and its early run.

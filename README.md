@@ -22,6 +22,17 @@ clk_adc at its south end, the modem and hop pins on the upper half of the
 west edge, and the AXI4-Lite and test pins on the south edge. The routed
 block is in runs/layout.png.
 
+## Products
+
+The repository builds two products from the same sources. The block `btrx`
+has four channel-filter slices (32 taps, 17 macros) and is released as 1.2.
+The 40-tap derivative `btrx40` has five slices (40 taps, 19 macros), is built
+from ECO 1's patched RTL with the define BTRX_CF_MACS = 5, and is the subject
+of release 1.3, which is open (section "btrx40" below). `make signoff` builds
+and signs off the block and ECO 1; `make signoff-btrx40` builds the derivative
+from synthesis to sign-off in build/btrx40. The integration notes,
+section 9, say how a chip picks one.
+
 ## Status
 
 **Release 1.2 is commit 21bd9e7** (local tag release-1.2, run 12,
