@@ -122,8 +122,53 @@ path through a macro, such as the worst hold at FF) are estimates. The DRC
 deck ran on 87 of the die's 435 windows, and its 76,258 markers in rules that
 stock blocks also break were not judged, as the sign-off command sets out.
 
+## btrx40
+
+![btrx40 floorplan](runs/btrx40_floorplan.png)
+
+The picture is the derivative's placed database of trial run 13.1
+(build/btrx40/flow/place.odb), drawn as the block's picture is: the 19
+macros by unit, with the five chf columns from the inside corner to the east
+edge, and the pins of each interface on the block's edges.
+
+**Release 1.3 is open.** The derivative is configured, verified at the RTL
+and placed; its layout is not closed and it is not signed off. The table
+gives the targets that have been measured on it; the run record is
+runs/r13_btrx40.rst. Every other target of the statement of work is open for
+btrx40 until its own `make signoff-btrx40` run.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.1811 | sign-off bench on the derivative's RTL, r13 at ed0726b | met on the RTL |
+| Bench runs on the RTL | all pass | 14 of 14 items, 9 runs with refused_hops | sign-off --only lock,design,bench, r13 at ed0726b | met on the RTL |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off --only mutants,coverage, r13 at f5be073 (merged in 3f96779) | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | as above | met |
+| Hop strobe to new increment | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make PRODUCT=btrx40 hop-latency, r13 at ed0726b | met on the RTL |
+| Four-state outputs after reset | no X | pass, 40 words exact | make PRODUCT=btrx40 xstate, r13 at ed0726b | met on the RTL |
+| Size | 1.5 x the planned 116,000 cells | 118,500 cells synthesized, 19 macros | first synthesis, r13 | met at synthesis |
+| Die bounding box | 42,840 um2 (own goal) | 42,831 um2 (292.68 x 146.34 um L) | floorplan, r13 | met at placement |
+| Floorplan utilization | 54%, within one outline step | 53.8% (54.2% one step narrower); 54.8% placed | check_utilization and check_floorplan, r13 | met at placement |
+| Every timing, clock, power, IR, routing, scan and view target | as the block's | not measured | planned in the derivative's own run | open |
+| CI time | 20 minutes | 26.9 minutes with both products, on a slower machine beside a flow run | .ci/run, r13 at ed0726b | missed |
+
 ## Open items
 
+- **Release 1.3:** btrx40 has not been routed or signed off, and neither
+  release run (one clean `make signoff` of the block and ECO 1, and one
+  clean `make signoff-btrx40`) has been made. Trial run 13.1 reached the
+  clock tree's hold repair in this session (runs/r13_btrx40.rst, section 6).
+  runs/signoff.csv holds no btrx40 rows yet, so sign-off's record check
+  cannot pass on the derivative until a `--record` run on its first
+  complete layout (design review, DV-7). The run of 12 has a final.def that
+  was lost with its machine, so the block's rebuild is compared through its
+  synthesized netlist (SHA-256 4fe1f562..., equal at this commit) and the
+  recorded figures.
+- **CI time:** 26.9 minutes at ed0726b on this machine, over the 20-minute
+  aim, because each synthesis takes about 16 minutes here (7 in run 12).
+- **Derivative's broken-input checks:** `make signoff-btrx40` runs the
+  views' read-back on broken views, but the other own checks are shown to
+  fail on broken inputs only by the block's `make checks-bad`, whose inputs
+  are written for the block's build folder.
 - **Release 1.2 run:** run 12 was not one `make signoff` at the release
   commit from an empty build folder. The frozen layout was built at dff3b7a
   in the same clone and build folder (final.def identical to run 11's), the
@@ -213,6 +258,13 @@ eco1-hop-latency`); CI also runs `make eco1-bench`, the ECO configuration's
 design and bench checks. In run 07 the whole `make signoff` took 3 h 18 min on 8
 threads from an empty build folder, 2 h 27 min of it in the stages to GDS.
 build/ may be a link to a folder outside the checkout.
+
+`make signoff-btrx40` runs the same stages for the derivative into
+build/btrx40 (make PRODUCT=btrx40 with the targets above), from the
+patched copy with BTRX_CF_MACS = 5 and its fixed outline, writes its views
+with btrx40 in their names, runs its own checks and the read-back of its
+views, and then `signoff run signoff/btrx40.toml`. The derivative has no ECO
+stage.
 
 `make views-readback` reads the views back with OpenROAD, sta and KLayout:
 the abstract placed and routed in an empty top, the GDS, each SPEF in the
