@@ -114,3 +114,40 @@ own checks read constraints/func.sdc and shift.sdc only.
 every part of the derivative that section 3 of the statement asks for: its
 lock, design and bench checks, its hop-latency and four-state tests, its
 flow through CI placement, the floorplan check and its early run.
+
+6 Trial run 13.1
+================
+
+Trial 13.1 is ``make PRODUCT=btrx40 build/btrx40/flow/results/final.gds`` in
+the working checkout, started at af1c7dd on the netlist of section 2, whose
+RTL differed from af1c7dd's only in how the define entered rtl/btrx.v (the
+same parameter value, with source attributes six lines apart). The netlist
+and the floorplan were marked up to date with make's -o, so the run went on
+from them. It is a closure trial, not the release run, and ran at 8 threads
+beside CI, the testbench work and a timing probe. The stage times were:
+
+.. code-block:: text
+
+   build/btrx40/flow/floorplan.odb: 0:37.81 elapsed, 746336 KB peak
+   build/btrx40/flow/pdn.odb: 0:37.71 elapsed, 1060376 KB peak
+   build/btrx40/flow/place_global.odb: 33:40.75 elapsed, 2180576 KB peak
+   build/btrx40/flow/place.odb: 5:59.13 elapsed, 2684684 KB peak
+   build/btrx40/flow/cts_tree.odb: 3:19.38 elapsed, 4809988 KB peak
+   build/btrx40/flow/cts.odb: 2:14:55 elapsed, 5270744 KB peak
+
+Placement met setup at every clock on placement parasitics (clk_adc +2.2 ps
+after detailed placement). In the clock-tree stage, about an hour went to the
+macro clock taps, which moved 16 of the 19 macro clocks nearer the middle of
+the clk_d4 flip-flop arrivals, and about an hour to hold repair, which
+inserted 2,388 hold buffers (2,108 at the block's tree in run 06) and left
+the flow's worst hold at +12.9 ps with setup met. Global routing had no
+overflow on any layer (M2 at 48.9% and M3 at 42.2% of their resources,
+707,017 um of wire), with setup at -20.8 ps and hold at -7.8 ps before its
+repair:
+
+.. code-block:: text
+
+   Total          4117361        906432           22.01%             0 /  0 /  0
+   tns max -75.60
+   wns max -20.78
+   worst slack min -7.84

@@ -159,10 +159,10 @@ btrx40 until its own `make signoff-btrx40` run.
   clock tree's hold repair in this session (runs/r13_btrx40.rst, section 6).
   runs/signoff.csv holds no btrx40 rows yet, so sign-off's record check
   cannot pass on the derivative until a `--record` run on its first
-  complete layout (design review, DV-7). The run of 12 has a final.def that
-  was lost with its machine, so the block's rebuild is compared through its
-  synthesized netlist (SHA-256 4fe1f562..., equal at this commit) and the
-  recorded figures.
+  complete layout (design review, DV-7). Run 12's final.def was lost with
+  its machine, so the block's release run can be compared with run 12 only
+  through its synthesized netlist (SHA-256 4fe1f562..., equal at this
+  commit), its stage logs and the recorded figures.
 - **CI time:** 26.9 minutes at ed0726b on this machine, over the 20-minute
   aim, because each synthesis takes about 16 minutes here (7 in run 12).
 - **Derivative's broken-input checks:** `make signoff-btrx40` runs the
