@@ -523,11 +523,11 @@ The findings DV-1 to DV-5 are covered as the table gives.
 ======  =============  ==========================================================  ==================================================
 Id      Severity       Covered by                                                  Status
 ======  =============  ==========================================================  ==================================================
-DV-1    serious        one clean run of ``make signoff-btrx40`` at the release     Planned. The run cannot pass before DV-6 and DV-7
-                       commit, and CI's time in a fresh clone of that commit       are done, and CI fails today (V3, V9)
-DV-2    serious        the bench's refused_hops run on the derivative's RTL and    Passes on the RTL (V1, also V4). The final netlist
-                       on its final netlist                                        is planned in DV-1's run, whose other gate-level
-                                                                                   runs fail until DV-6 is done (V4)
+DV-1    serious        one clean run of ``make signoff-btrx40`` at the release     Planned, after DV-7's record. DV-6 is fixed, and
+                       commit, and CI's time in a fresh clone of that commit       CI passed at ed0726b in 26.9 min (run 13)
+DV-2    serious        the bench's refused_hops run on the derivative's RTL and    Passes on the RTL (V1, also V4, and on the fixed
+                       on its final netlist                                        bench). The final netlist is planned in DV-1's
+                                                                                   run
 DV-3    moderate       the clock report's clk_d4 skew with macros, and the         Planned. The margin's mechanism is DV-16 and the
                        macro-hold check, on the derivative's final layout          skew headroom DV-8
 DV-4    minor          the clock report's insertion delay on the derivative's      Planned. The reach grows 7.3 um and not 5 um,

@@ -70,12 +70,18 @@ r12  21bd9e7  release 1.2,      as r06               0              +9.2 ps     
               sign-off of                                           +15.0 ps
               both layouts,
               SIGNOFF PASS
+r13  af1c7dd  btrx40 trial      -20.8 at global      -75.6 at       -7.8 ps     0         -     118,500 cells
+              13.1: global      route before         global route   before                      synthesized;
+              route, detailed   repair, -2.1 after   before repair  repair,                     292.68 x 146.34 um,
+              route at the      (flow's view, both                  +4.5 ps                     54.8% of the L core
+              stop              corners)                            after                       placed
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
 r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst,
-r09_closure.rst, r10_release.rst, r11_release.rst and r12_eco1.rst. RTL freeze is
+r09_closure.rst, r10_release.rst, r11_release.rst, r12_eco1.rst and
+r13_btrx40.rst (the 40-tap derivative). RTL freeze is
 declared at commit e58d6f4, the RTL of runs 04 to 11, which run 12 patches
 with ECO 1. The WNS of runs 05 to 07 is from
 the extracted layout at the slow corner (flow/finish.tcl); the hold of runs
