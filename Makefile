@@ -152,13 +152,15 @@ endif
 
 # The derivative is built, checked and signed off in one make of its own,
 # from the ECO 1 sources with five slices, with no ECO of its layout.
-.PHONY: signoff-btrx40 signoff-derivative checks-derivative ci-btrx40-flow ci-btrx40-rtl
+.PHONY: signoff-btrx40 signoff-derivative checks-derivative checks-bad-derivative ci-btrx40-flow ci-btrx40-rtl
 signoff-btrx40:
 	$(MAKE) --no-print-directory PRODUCT=btrx40 signoff-derivative
 
 ifeq ($(PRODUCT),btrx40)
 checks-derivative: own-checks scan-shift hop-latency xstate check-floorplan-placed macro-hold
-signoff-derivative: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds views checks-derivative views-readback views-readback-bad
+checks-bad-derivative: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad macro-hold-bad
+signoff-derivative: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds views checks-derivative checks-bad-derivative \
+                    views-readback views-readback-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff_full
 endif
 

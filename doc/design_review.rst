@@ -542,4 +542,8 @@ The fixes of DV-6 and DV-9 to DV-11 and the record of DV-7 were open when
 this section was written. DV-6 was then fixed in the model, the cases and the
 bench (verification plan, section 13), and V1, V3, V5 and V9 were repeated as
 its row gives. The chf unit bench at five slices (V6) was run in this reading
-only and is not part of ``make units``.
+only and is not part of ``make units``. For DV-10, the broken-input scripts
+now take the build folder from FLOW_BUILD, and ``make signoff-btrx40`` runs
+every own check on its broken input as ``make checks-bad`` does for the
+block. ``make PRODUCT=btrx40 check-floorplan-bad`` failed on both broken
+inputs as planned on the derivative's placement of trial 13.1.

@@ -183,7 +183,7 @@ BAD_LOG = $(FLOW_BUILD)/bad_checks.log
 
 .PHONY: own-checks-bad
 own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef $(ICG_VIEWS)
-	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_final.tcl
+	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_final.tcl
 	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/check_slvt.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL SLVT share' $(BAD_LOG)
 	! CHECK_ODB=$(FLOW_BUILD)/bad_final.odb $(OWN_CHECK) scripts/count_hold_buffers.tcl > $(BAD_LOG) 2>&1

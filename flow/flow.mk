@@ -93,7 +93,7 @@ check-floorplan-placed: $(FLOW_BUILD)/place.odb
 # The check must fail on a broken layout and on settings that the layout
 # breaks, each for the planted reasons.
 check-floorplan-bad: $(FLOW_BUILD)/place.odb
-	openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_floorplan.tcl
+	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 1 -exit tests/cases/bad_floorplan.tcl
 	CHECK_ODB=$(FLOW_BUILD)/bad_floorplan.odb CHECK_CONFIG=$(FLOW_SETTINGS) $(CHECK_FLOORPLAN) \
 	    > $(FLOW_BUILD)/bad_floorplan.log 2>&1 || true
 	grep -q 'is R90, not R0 or MY' $(FLOW_BUILD)/bad_floorplan.log

@@ -1,7 +1,8 @@
 # ==============================================================================
 # bad_final.tcl : finished layout broken for the own checks
 # ==============================================================================
-read_db build/flow/results/final.odb
+set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+read_db $flow_build/results/final.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -20,4 +21,4 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { odb::dbInst_destroy $inst }
 }
 
-write_db build/flow/bad_final.odb
+write_db $flow_build/bad_final.odb

@@ -1,7 +1,8 @@
 # ==============================================================================
 # bad_floorplan.tcl : placed layout broken for the floorplan check
 # ==============================================================================
-read_db build/flow/place.odb
+set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+read_db $flow_build/place.odb
 set block [ord::get_db_block]
 
 proc plain_name {object} { return [string map {\\ ""} [$object getName]] }
@@ -41,4 +42,4 @@ foreach inst [$block getInsts] {
 }
 
 if {[$scan_out getNet] eq $last_net} { error "no synchronizer first stage found to end chain 0" }
-write_db build/flow/bad_floorplan.odb
+write_db $flow_build/bad_floorplan.odb

@@ -165,10 +165,6 @@ btrx40 until its own `make signoff-btrx40` run.
   commit), its stage logs and the recorded figures.
 - **CI time:** 26.9 minutes at ed0726b on this machine, over the 20-minute
   aim, because each synthesis takes about 16 minutes here (7 in run 12).
-- **Derivative's broken-input checks:** `make signoff-btrx40` runs the
-  views' read-back on broken views, but the other own checks are shown to
-  fail on broken inputs only by the block's `make checks-bad`, whose inputs
-  are written for the block's build folder.
 - **Release 1.2 run:** run 12 was not one `make signoff` at the release
   commit from an empty build folder. The frozen layout was built at dff3b7a
   in the same clone and build folder (final.def identical to run 11's), the
@@ -263,7 +259,8 @@ build/ may be a link to a folder outside the checkout.
 build/btrx40 (make PRODUCT=btrx40 with the targets above), from the
 patched copy with BTRX_CF_MACS = 5 and its fixed outline, writes its views
 with btrx40 in their names, runs its own checks and the read-back of its
-views, and then `signoff run signoff/btrx40.toml`. The derivative has no ECO
+views, each own check and the read-back on their broken inputs, and then
+`signoff run signoff/btrx40.toml`. The derivative has no ECO
 stage.
 
 `make views-readback` reads the views back with OpenROAD, sta and KLayout:
