@@ -151,3 +151,47 @@ repair:
    tns max -75.60
    wns max -20.78
    worst slack min -7.84
+
+The repair at global route inserted 9 buffers for slew and 207 hold buffers,
+which left the flow's setup at -2.1 ps and its hold at +4.5 ps, with both
+corners in one session:
+
+.. code-block:: text
+
+   tns max -2.09
+   wns max -2.09
+   worst slack min 4.45
+
+Detailed routing went on, since setup was above the stage's -50 ps floor.
+Its iterations are listed below, with run 06's for the block, which reached
+0 in seven.
+
+=========  =====================  ===================
+Iteration  btrx40 violations      block, run 06
+=========  =====================  ===================
+0          23,620                 21,913
+1          2,496                  -
+2          1,715                  -
+3          1,611 at 100%, open    -
+=========  =====================  ===================
+
+The session was stopped in the fourth iteration (iteration 3), about two
+hours into the route stage, so the trial has no routed database, no GDS, no
+views and no sign-off. Each iteration took 15 to 45 minutes on this machine,
+and detailed routing used about 34 GB.
+
+7 Not done
+==========
+
+- Trial 13.1 did not reach a routed layout, so every target that needs one
+  is unmeasured for btrx40: timing at sign-off, the clock report (DV-3, DV-4,
+  DV-8), macro-input hold, IR drop, routing, DRC and LVS, scan shift on the
+  final netlist, the bench on the final netlist, and the views' read-back.
+- runs/signoff.csv has no btrx40 rows (DV-7).
+- Neither release run was made: one clean ``make signoff`` of the block and
+  ECO 1, and one clean ``make signoff-btrx40``, each followed by its
+  ``--release`` run. Each takes most of a session on this machine, and their
+  detailed routes can't share its 47 GB.
+- Run 12's final.def was lost with its machine, so the block's release run
+  can be compared with run 12 through the netlist's SHA-256, the stage logs
+  and the recorded figures only.

@@ -73,8 +73,8 @@ r12  21bd9e7  release 1.2,      as r06               0              +9.2 ps     
 r13  af1c7dd  btrx40 trial      -20.8 at global      -75.6 at       -7.8 ps     0         -     118,500 cells
               13.1: global      route before         global route   before                      synthesized;
               route, detailed   repair, -2.1 after   before repair  repair,                     292.68 x 146.34 um,
-              route at the      (flow's view, both                  +4.5 ps                     54.8% of the L core
-              stop              corners)                            after                       placed
+              route stopped     (flow's view, both                  +4.5 ps                     54.8% of the L core
+              at iteration 3    corners)                            after                       placed
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,

@@ -131,8 +131,9 @@ The picture is the derivative's placed database of trial run 13.1
 macros by unit, with the five chf columns from the inside corner to the east
 edge, and the pins of each interface on the block's edges.
 
-**Release 1.3 is open.** The derivative is configured, verified at the RTL
-and placed; its layout is not closed and it is not signed off. The table
+**Release 1.3 is open.** The derivative is configured, verified at the RTL,
+placed and globally routed without overflow; its layout is not closed and it
+is not signed off. The table
 gives the targets that have been measured on it; the run record is
 runs/r13_btrx40.rst. Every other target of the statement of work is open for
 btrx40 until its own `make signoff-btrx40` run.
@@ -148,15 +149,18 @@ btrx40 until its own `make signoff-btrx40` run.
 | Size | 1.5 x the planned 116,000 cells | 118,500 cells synthesized, 19 macros | first synthesis, r13 | met at synthesis |
 | Die bounding box | 42,840 um2 (own goal) | 42,831 um2 (292.68 x 146.34 um L) | floorplan, r13 | met at placement |
 | Floorplan utilization | 54%, within one outline step | 53.8% (54.2% one step narrower); 54.8% placed | check_utilization and check_floorplan, r13 | met at placement |
-| Every timing, clock, power, IR, routing, scan and view target | as the block's | not measured | planned in the derivative's own run | open |
+| Global route overflow | 0 | 0 on every layer (M2 48.9%, M3 42.2% used) | trial 13.1 at af1c7dd | met at global route |
+| Every timing, clock, power, IR, routing, scan and view target | as the block's | not measured on a routed layout (detailed routing of trial 13.1 stopped at 1,611 violations) | planned in the derivative's own run | open |
 | CI time | 20 minutes | 26.9 minutes with both products, on a slower machine beside a flow run | .ci/run, r13 at ed0726b | missed |
 
 ## Open items
 
 - **Release 1.3:** btrx40 has not been routed or signed off, and neither
   release run (one clean `make signoff` of the block and ECO 1, and one
-  clean `make signoff-btrx40`) has been made. Trial run 13.1 reached the
-  clock tree's hold repair in this session (runs/r13_btrx40.rst, section 6).
+  clean `make signoff-btrx40`) has been made. Trial run 13.1 was stopped in
+  detailed routing, at 1,611 violations in its fourth iteration, with no
+  overflow at global route and the flow's setup at -2.1 ps after its repair
+  there (runs/r13_btrx40.rst, section 6).
   runs/signoff.csv holds no btrx40 rows yet, so sign-off's record check
   cannot pass on the derivative until a `--record` run on its first
   complete layout (design review, DV-7). Run 12's final.def was lost with
