@@ -163,22 +163,38 @@ corners in one session:
    worst slack min 4.45
 
 Detailed routing went on, since setup was above the stage's -50 ps floor.
-Its iterations are listed below, with run 06's for the block, which reached
-0 in seven.
-
-=========  =====================  ===================
-Iteration  btrx40 violations      block, run 06
-=========  =====================  ===================
-0          23,620                 21,913
-1          2,496                  -
-2          1,715                  -
-3          1,611 at 100%, open    -
-=========  =====================  ===================
-
 The session was stopped in the fourth iteration (iteration 3), about two
-hours into the route stage, so the trial has no routed database, no GDS, no
-views and no sign-off. Each iteration took 15 to 45 minutes on this machine,
-and detailed routing used about 34 GB.
+hours into the route stage, while CI and the bench work shared the machine.
+Each iteration had taken 15 to 45 minutes, and detailed routing used about
+34 GB.
+
+The next session resumed the trial from the saved global route. A script of
+its own, outside the repository, opened route_global.odb through
+flow/open.tcl, checked that it held the global route, and ran the same
+``detailed_route`` command as flow/route.tcl, at 8 threads, with nothing else
+on the machine. Its iterations are listed below, with the stopped run's and
+run 06's for the block, which reached 0 in seven.
+
+=========  ====================  ====================  =============
+Iteration  btrx40, stopped       btrx40, resumed       block, run 06
+=========  ====================  ====================  =============
+0          23,620                23,331                21,913
+1          2,496                 2,716                 -
+2          1,715                 1,485                 -
+3          1,354 at 50%          52                    -
+4          -                     5                     -
+5          -                     5                     -
+6          -                     0                     0 (iteration 6)
+=========  ====================  ====================  =============
+
+The two runs differ from iteration 0 on: the stopped run went on in the
+session that had written route_global.odb, and the resumed one read it
+back, so the resumed run did not repeat the stopped one exactly. The
+resumed detailed route took 1 h 22 min (1 h 30 min for the session, 34.9 GB
+peak) and left 536,639 um of wire, 1,164,741 vias, no DRC violation and no
+antenna violation. The finish stage then took 6 min 29 s, and read setup
+met at both corners and hold at +9.2 ps in the flow's view (both corners in
+one session).
 
 7 Not done
 ==========
