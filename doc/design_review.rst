@@ -547,3 +547,27 @@ now take the build folder from FLOW_BUILD, and ``make signoff-btrx40`` runs
 every own check on its broken input as ``make checks-bad`` does for the
 block. ``make PRODUCT=btrx40 check-floorplan-bad`` failed on both broken
 inputs as planned on the derivative's placement of trial 13.1.
+
+6.5 Status after trial 13.1
+---------------------------
+
+Trial 13.1 (runs/r13_btrx40.rst, sections 6 and 7) is the derivative's first
+routed layout. It is a closure trial, stopped and resumed at its global
+route, and not the clean run of DV-1. On it:
+
+- DV-7: ``signoff run signoff/btrx40.toml --record`` wrote the derivative's
+  14 figures into runs/signoff.csv, and gave SIGNOFF PASS btrx40 (28 passed).
+- DV-8, DV-3 and DV-4: the clock report at SS gave clk_d4 71.6 ps of skew on
+  its flip-flops (288.0 to 359.6 ps), with the 19 macro clocks inside that
+  span (310.8 to 356.3 ps), so 8.4 ps of headroom with macros against the
+  9.3 ps that DV-8 started from. Cross-ratio skew was 46.7 ps (clk_adc to
+  clk_d2) and 55.2 ps (clk_adc to clk_d4), insertion 359.6 ps on clk_d4.
+  No change to the clock-tree stage was needed. The macro-hold check passed
+  in both modes: 22.8 ps at the worst of 1,028 timed inputs at FF, with no
+  ECO.
+- DV-2: gatesim passed on the synthesized and the final netlist (18 items),
+  refused_hops included.
+- DV-5: the floorplan check passed on the placed database.
+- DV-1 stays open: the clean run of ``make signoff-btrx40`` at the release
+  commit has not been made, since it takes about seven hours on the present
+  machine (runs/r13_btrx40.rst, section 8).

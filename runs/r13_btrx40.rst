@@ -196,18 +196,129 @@ antenna violation. The finish stage then took 6 min 29 s, and read setup
 met at both corners and hold at +9.2 ps in the flow's view (both corners in
 one session).
 
-7 Not done
+7 Trial 13.1: views, own checks and sign-off
+=============================================
+
+On the routed database the trial ran the rest of ``make signoff-btrx40`` in
+the working checkout, with make's -o on every stage before final.odb. It ran
+in two makes, since scan-shift and the read-back name no prerequisite (section
+9): ``make PRODUCT=btrx40 -j4`` of final.odb, final.gds, views,
+checks-derivative and checks-bad-derivative (25 min 48 s), then ``make -j2``
+of views-readback and views-readback-bad (18 min 53 s). Sign-off was run
+beside them with --record (below). The view sessions took:
+
+.. code-block:: text
+
+   build/btrx40/flow/results/final.odb: 6:28.70 elapsed, 5903856 KB peak
+   build/btrx40/flow/results/final.gds: 0:28.20 elapsed, 974516 KB peak
+   build/btrx40/views/btrx40_slow.spef: 3:26.85 elapsed, 2334624 KB peak
+   build/btrx40/views/btrx40_slow.lib: 3:20.76 elapsed, 1782856 KB peak
+   build/btrx40/views/btrx40_shift_slow.lib: 3:49.26 elapsed, 1783264 KB peak
+   build/btrx40/views/btrx40_typ.lib: 3:50.79 elapsed, 1792132 KB peak
+   build/btrx40/views/btrx40_fast.lib: 3:43.84 elapsed, 1798064 KB peak
+   build/btrx40/views/btrx40_func.sdc: 1:57.69 elapsed, 1821300 KB peak
+
+Every own check passed, and each failed on its broken input
+("own-checks-bad: every check failed on its broken input", "PASS
+scan-shift-bad", "check-floorplan-bad: the check failed on both bad inputs
+as planned", "views-readback-bad: every read-back check failed on its broken
+view"):
+
+.. code-block:: text
+
+   PASS SLVT share 12.2% of 118060 standard-cell instances (limit 35%)
+   PASS hold buffers: 197 at 1446 inputs of 19 macros (0.14 an input), 814 buffers in all on those inputs, 2595 hold buffers in the block
+   INFO final utilization 56.2% of the L-shaped core (17784 of 31650 um2, 122624 instances)
+   PASS scan_shift                      (chains 0 and 3: 872 flops, 1, 2, 4 and 5: 873, 6: 96, 7: 61)
+   PASS hop_latency: 128 strobes, worst 23778 ps against 34160 ps
+   PASS xstate: no control output unknown after the standard start, 40 words exact
+   PASS macro hold: every timed input at least 12 ps (func, 1028 macro inputs, worst hold 22.81 ps at FF, worst setup 2813.95 ps at SS)
+   PASS macro hold: every timed input at least 12 ps (shift, 1028 macro inputs, worst hold 22.81 ps at FF, worst setup 8862.24 ps at SS)
+   PASS views-readback: every view read back as the block
+
+The clock report at SS in func mode (build/btrx40/views/btrx40_clocks_slow_func.rpt):
+
+.. code-block:: text
+
+   slow     func   clk_adc     982      280.2      298.2       18.0
+   slow     func   clk_bt       82      114.8      122.7        7.9
+   slow     func   clk_cfg     108      100.7      111.5       10.8
+   slow     func   clk_d2      278      328.8      335.3        6.5
+   slow     func   clk_d4     4004      288.0      359.6       71.6
+   slow     func   clk_d4 macros     19      310.8      356.3          -
+   PASS slow func clk_adc/clk_d2: skew 46.7 ps over 174 cross-ratio flip-flops
+   PASS slow func clk_adc/clk_d4: skew 55.2 ps over 311 cross-ratio flip-flops
+
+The 19 macro clocks arrive between 310.8 and 356.3 ps, inside the clk_d4
+flip-flops' 288.0 to 359.6 ps, so the domain with its macros spans the
+flip-flops' 71.6 ps (block: 66.4 ps, 70.7 with its 17 macros). That is the
+headroom that DV-8 asked about: 8.4 ps. In shift mode, where all 5,264
+flip-flops behind clk_adc share one clock, the spread is 79.4 ps at SS;
+shift has no skew limit of its own, as for the block (66.4 ps there).
+
+The read-back found the abstract, the GDS (19 macros: 5 fakeram7_128x64,
+5 fakeram7_64x21, 9 fakeregfile_32x46) and the SPEF (118,690 of 118,690
+nets) as the block, and the models within +2.9 ps of the block at every
+port group, func and shift, at three corners.
+
+``signoff run signoff/btrx40.toml -j 8 --record`` (53 min 6 s, 12.5 GB) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS btrx40: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_d4_cycles_per_output=33.181 synth_cells=1.1848e+05 die_area_um2=42831 core_area_um2=42358 cell_area_um2=14618 wire_length_um=5.3664e+05 power_mw=65.099 period_ns=0.94118 setup_slack_ns=0.022519 hold_slack_ns=0.002368 timed_endpoints=23941 exceptions=38 excepted_endpoints=1323 max_delays_ns=31.401
+
+Its record check wrote the 14 figures into runs/signoff.csv (DV-7). Setup
+was +22.5 / +256.9 / +313.6 ps at SS / TT / FF in func, hold +31.2 / +19.2 /
++9.2 ps in func and +23.5 / +8.7 / +2.4 ps in shift; the worst hold (shift,
+FF) is the figure recorded. Static IR drop was 1.49% on VDD and 1.00% on
+VSS, power 65.1 mW on the workload at TT (an estimate: the macros have
+typical views only), and DRC ran on 90 of the die's 450 windows with no
+violation in the judged rules. The bench passed on the RTL and gatesim
+(18 items) on the synthesized and the final netlist; mutants 93.3% / 95%,
+coverage 99.8% / 98.8%.
+
+8 Machine time of a release run
+===============================
+
+The stage times of this machine (a 2.0 GHz host, about twice as slow as the
+one of runs 01 to 12) add up, for one clean ``make signoff-btrx40``, to:
+
+==========================================  ===========  ==========================
+Stage                                       Time         Measured in
+==========================================  ===========  ==========================
+Synthesis                                   17 min       CI, section 5
+Floorplan, grid, global placement, place    41 min       trial 13.1
+Clock tree and its repair                   2 h 18 min   trial 13.1, beside CI
+Global route and repair                     29 min       trial 13.1
+Detailed route                              1 h 22 min   trial 13.1, resumed, alone
+Finish, GDS, views, own checks, read-back   45 min       section 7, with make -j
+Sign-off                                    53 min       section 7
+Total                                       about 7 h
+==========================================  ===========  ==========================
+
+A session here must end its runs within six hours, so one clean run of the
+derivative does not fit in a session on this machine, and nor does the
+block's ``make signoff`` (old machine: 3 h 18 min in run 07 without ECO 1;
+about twice that here, with ECO 1's route and a second sign-off on top).
+
+9 Not done
 ==========
 
-- Trial 13.1 did not reach a routed layout, so every target that needs one
-  is unmeasured for btrx40: timing at sign-off, the clock report (DV-3, DV-4,
-  DV-8), macro-input hold, IR drop, routing, DRC and LVS, scan shift on the
-  final netlist, the bench on the final netlist, and the views' read-back.
-- runs/signoff.csv has no btrx40 rows (DV-7).
 - Neither release run was made: one clean ``make signoff`` of the block and
   ECO 1, and one clean ``make signoff-btrx40``, each followed by its
-  ``--release`` run. Each takes most of a session on this machine, and their
-  detailed routes can't share its 47 GB.
+  ``--release`` run. Neither fits in a session on this machine (section 8),
+  and their detailed routes can't share its 47 GB.
+- The figures of section 7 come from a trial that was stopped and resumed at
+  the global route, with make's -o over every stage before final.odb: the
+  synthesis, whose settings file gained the fixed outline after it ran, and
+  the floorplan, whose script has changed since in comments only. They are
+  not a release run's, which makes every stage again at one commit.
+- The final netlist's bench and scan results rest on the trial's layout only.
+- ``make -j`` of signoff-derivative is not safe: scan-shift and
+  views-readback name none of the files they read as prerequisites (so that
+  they don't rebuild the layout), and run before those files exist. A serial
+  make, as in the releases so far, orders them by the prerequisite list.
 - Run 12's final.def was lost with its machine, so the block's release run
   can be compared with run 12 through the netlist's SHA-256, the stage logs
   and the recorded figures only.

@@ -75,6 +75,12 @@ r13  af1c7dd  btrx40 trial      -20.8 at global      -75.6 at       -7.8 ps     
               route, detailed   repair, -2.1 after   before repair  repair,                     292.68 x 146.34 um,
               route stopped     (flow's view, both                  +4.5 ps                     54.8% of the L core
               at iteration 3    corners)                            after                       placed
+r13  b7d0812  btrx40 trial      adc +22.5 (func      0              +2.4 ps     0         pass  536,640 um of wire;
+              13.1 resumed      SS)                                 (shift                      final 56.2% of the
+              from global                                           FF);                        L core; 65.1 mW
+              route: routed,                                        macro                       (estimate)
+              GDS, views,                                           inputs
+              SIGNOFF PASS                                          +22.8 ps
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,

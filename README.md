@@ -129,44 +129,73 @@ stock blocks also break were not judged, as the sign-off command sets out.
 The picture is the derivative's placed database of trial run 13.1
 (build/btrx40/flow/place.odb), drawn as the block's picture is: the 19
 macros by unit, with the five chf columns from the inside corner to the east
-edge, and the pins of each interface on the block's edges.
+edge, and the pins of each interface on the block's edges. Its routed layout
+is in runs/btrx40_layout.png.
 
-**Release 1.3 is open.** The derivative is configured, verified at the RTL,
-placed and globally routed without overflow; its layout is not closed and it
-is not signed off. The table
-gives the targets that have been measured on it; the run record is
-runs/r13_btrx40.rst. Every other target of the statement of work is open for
-btrx40 until its own `make signoff-btrx40` run.
+**Release 1.3 is open.** Trial run 13.1 built the derivative to GDS and
+views and gave
+
+    SIGNOFF PASS btrx40: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every own check of `make signoff-btrx40` passing and each failing on
+its broken input. That run recorded the derivative's figures in
+runs/signoff.csv (commit 6b59423). It is a closure trial, not the release
+run: its stages up to the clock tree ran at af1c7dd, it was stopped in
+detailed routing and resumed from its saved global route, and the rest ran
+at b7d0812 (runs/r13_btrx40.rst, sections 6 and 7). The release runs have
+not been made (open items below). Rows marked "trial 13.1" are figures of
+that trial's final layout; the others were measured on the RTL at the
+commit named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.1811 | sign-off bench on the derivative's RTL, r13 at ed0726b | met on the RTL |
-| Bench runs on the RTL | all pass | 14 of 14 items, 9 runs with refused_hops | sign-off --only lock,design,bench, r13 at ed0726b | met on the RTL |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off --only mutants,coverage, r13 at f5be073 (merged in 3f96779) | met |
-| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | as above | met |
-| Hop strobe to new increment | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make PRODUCT=btrx40 hop-latency, r13 at ed0726b | met on the RTL |
-| Four-state outputs after reset | no X | pass, 40 words exact | make PRODUCT=btrx40 xstate, r13 at ed0726b | met on the RTL |
-| Size | 1.5 x the planned 116,000 cells | 118,500 cells synthesized, 19 macros | first synthesis, r13 | met at synthesis |
-| Die bounding box | 42,840 um2 (own goal) | 42,831 um2 (292.68 x 146.34 um L) | floorplan, r13 | met at placement |
-| Floorplan utilization | 54%, within one outline step | 53.8% (54.2% one step narrower); 54.8% placed | check_utilization and check_floorplan, r13 | met at placement |
-| Global route overflow | 0 | 0 on every layer (M2 48.9%, M3 42.2% used) | trial 13.1 at af1c7dd | met at global route |
-| Every timing, clock, power, IR, routing, scan and view target | as the block's | not measured on a routed layout (detailed routing of trial 13.1 stopped at 1,611 violations) | planned in the derivative's own run | open |
-| CI time | 20 minutes | 26.9 minutes with both products, on a slower machine beside a flow run | .ci/run, r13 at ed0726b | missed |
+| Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | sign-off bench, trial 13.1 | met |
+| Bench runs, RTL and both netlists | all pass | 9 runs with refused_hops on the RTL; gatesim 18 items on the synthesized and final netlists | sign-off, trial 13.1 | met |
+| Slice 4 coefficients and selects 10 to 15 | as the interface specification | all 64 words of slice 4 written and read back; SLVERR with nothing changed at 10 to 15 | bench axi run, r13 at ed0726b | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off, trial 13.1 | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.8% | sign-off, trial 13.1 | met |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off, trial 13.1 | met |
+| Hop strobe to new increment | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps | make PRODUCT=btrx40 hop-latency, trial 13.1 | met |
+| Size | 1.5 x the planned 116,000 cells | 118,481 cells synthesized, 19 macros; 122,624 instances placed | sign-off, trial 13.1 | met |
+| Die bounding box | 42,840 um2 (own goal) | 42,831 um2 (292.68 x 146.34 um L) | sign-off goals, trial 13.1 | met |
+| Floorplan utilization | 54%, within one outline step | 53.8% (54.2% one step narrower); final 56.2% | make check-utilization, trial 13.1 | met |
+| Setup, func, SS / TT / FF | no negative slack | +22.5 / +256.9 / +313.6 ps | sign-off, trial 13.1 | met |
+| Hold, func, SS / TT / FF | no negative slack | +31.2 / +19.2 / +9.2 ps | sign-off, trial 13.1 | met |
+| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.06 / +6.21 / +6.29 ns; hold +23.5 / +8.7 / +2.4 ps | sign-off, trial 13.1 | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.261 ns against 0.32 | sign-off, trial 13.1 | met |
+| Insertion clk_adc / clk_d2 / clk_d4, func, SS | 350 / 420 / 420 ps | 298.2 / 335.3 / 359.6 ps | make clock-report, trial 13.1 | met |
+| Skew in each domain, func, SS | 80 ps | 18.0 / 6.5 / 71.6 ps on flip-flops; 71.6 ps on clk_d4 with its 19 macros (310.8 to 356.3 ps) | make clock-report, trial 13.1 | met |
+| Skew clk_adc to clk_d2 / clk_d4, func, SS | 80 ps | 46.7 / 55.2 ps | make clock-report, trial 13.1 | met |
+| Clock at every register, func, shift and the flow's session | all 5,473 clock pins | 5,473 in all 8 sessions | make clock-report, trial 13.1 | met |
+| SLVT share of instances | 35% | 12.2% | make check-slvt, trial 13.1 | met |
+| Hold at macro inputs, FF, both modes | 12 ps, with no ECO | +22.8 ps at the worst of 1,028 timed inputs (estimate); 197 flow hold buffers at 1,446 macro inputs | make macro-hold, make check-hold-buffers, trial 13.1 | met |
+| Static IR drop, VDD / VSS | 3% | 1.49% / 1.00%, estimate | sign-off, trial 13.1 | met |
+| Power, workload, TT | - | 65.1 mW, estimate | sign-off, trial 13.1 | - |
+| Routing, antenna, DRC, LVS | clean | pass, no overflow; the kit has no antenna rules, DRC on 90 of 450 windows | sign-off, trial 13.1 | met |
+| Scan shift, 8 chains | every chain shifts | pass on the final netlist (2 x 872, 4 x 873, 96, 61 flops) | make scan-shift, trial 13.1 | met |
+| Four-state outputs after reset | no X | pass, 40 words exact | make PRODUCT=btrx40 xstate, trial 13.1 | met |
+| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (19 macros) and SPEF (118,690 of 118,690 nets) pass; models within +2.9 ps at every port group, func and shift, three corners | make views-readback, trial 13.1 | met |
+| CI time | 20 minutes | see the open items | .ci/run | missed |
+| Release runs | one clean `make signoff-btrx40` and `--release` | not made | - | open |
 
 ## Open items
 
-- **Release 1.3:** btrx40 has not been routed or signed off, and neither
-  release run (one clean `make signoff` of the block and ECO 1, and one
-  clean `make signoff-btrx40`) has been made. Trial run 13.1 was stopped in
-  detailed routing, at 1,611 violations in its fourth iteration, with no
-  overflow at global route and the flow's setup at -2.1 ps after its repair
-  there (runs/r13_btrx40.rst, section 6).
-  runs/signoff.csv holds no btrx40 rows yet, so sign-off's record check
-  cannot pass on the derivative until a `--record` run on its first
-  complete layout (design review, DV-7). Run 12's final.def was lost with
-  its machine, so the block's release run can be compared with run 12 only
-  through its synthesized netlist (SHA-256 4fe1f562..., equal at this
-  commit), its stage logs and the recorded figures.
+- **Release 1.3:** neither release run (one clean `make signoff` of the
+  block and ECO 1, and one clean `make signoff-btrx40`, each with its
+  `--release` run) has been made. On this machine each takes about seven
+  hours (runs/r13_btrx40.rst, section 8), more than a working session can
+  give a run, and their detailed routes (about 35 GB each) can't share its
+  47 GB. The derivative's figures above are those of trial 13.1, which was
+  stopped and resumed at its global route and was not made at one commit.
+  Run 12's final.def was lost with its machine, so the block's release run
+  can be compared with run 12 only through its synthesized netlist
+  (SHA-256 4fe1f562..., equal at this commit), its stage logs and the
+  recorded figures.
+- **make -j:** `make -j signoff-btrx40` (and `make -j signoff`) is not
+  safe. scan-shift and the views' read-back name none of the files that
+  they read as prerequisites, so that they never rebuild the layout, and
+  under -j they start before those files exist. Run the release targets
+  with a serial make, as every release so far was run.
 - **CI time:** 26.9 minutes at ed0726b on this machine, over the 20-minute
   aim, because each synthesis takes about 16 minutes here (7 in run 12).
 - **Release 1.2 run:** run 12 was not one `make signoff` at the release
