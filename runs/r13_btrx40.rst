@@ -115,6 +115,27 @@ every part of the derivative that section 3 of the statement asks for: its
 lock, design and bench checks, its hop-latency and four-state tests, its
 flow through CI placement, the floorplan check and its early run.
 
+``.ci/run`` at 6b59423, in a fresh clone with an empty HOME and nothing else
+on the machine, passed in 1,333 s (22.2 min). Its stage times were:
+
+.. code-block:: text
+
+   build/flow/synth.odb: 13:21.02 elapsed, 743944 KB peak
+   build/btrx40/flow/synth.odb: 14:38.08 elapsed, 763424 KB peak
+   build/btrx40/flow/floorplan.odb: 0:32.79 elapsed, 746836 KB peak
+   build/flow/floorplan.odb: 0:31.32 elapsed, 682320 KB peak
+   build/btrx40/flow/pdn.odb: 0:35.60 elapsed, 1059836 KB peak
+   build/flow/pdn.odb: 0:29.26 elapsed, 965648 KB peak
+   build/btrx40/flow/place_global_ci.odb: 2:55.32 elapsed, 1477528 KB peak
+   build/flow/place_global_ci.odb: 2:36.04 elapsed, 1279100 KB peak
+
+The derivative's chain is the longest, 18:42 to its CI placement and about
+2:40 for its early run. The block's chain alone comes to about 19.6 minutes
+here, so leaving the derivative's flow out would save under two minutes and
+would not meet the aim with any margin. Each synthesis spends 88% of its time
+in one ABC call; changing that would change the block's netlist. CI keeps
+both products, and the aim stays missed on this machine.
+
 6 Trial run 13.1
 ================
 

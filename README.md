@@ -175,7 +175,7 @@ commit named.
 | Scan shift, 8 chains | every chain shifts | pass on the final netlist (2 x 872, 4 x 873, 96, 61 flops) | make scan-shift, trial 13.1 | met |
 | Four-state outputs after reset | no X | pass, 40 words exact | make PRODUCT=btrx40 xstate, trial 13.1 | met |
 | Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (19 macros) and SPEF (118,690 of 118,690 nets) pass; models within +2.9 ps at every port group, func and shift, three corners | make views-readback, trial 13.1 | met |
-| CI time | 20 minutes | see the open items | .ci/run | missed |
+| CI time | 20 minutes | 22.2 minutes with both products, alone on this machine | .ci/run, r13 at 6b59423 | missed |
 | Release runs | one clean `make signoff-btrx40` and `--release` | not made | - | open |
 
 ## Open items
@@ -196,8 +196,15 @@ commit named.
   they read as prerequisites, so that they never rebuild the layout, and
   under -j they start before those files exist. Run the release targets
   with a serial make, as every release so far was run.
-- **CI time:** 26.9 minutes at ed0726b on this machine, over the 20-minute
-  aim, because each synthesis takes about 16 minutes here (7 in run 12).
+- **CI time:** 22.2 minutes (1,333 s) at 6b59423 in a fresh clone with an
+  empty HOME and nothing else on this machine, over the 20-minute aim
+  (26.9 minutes at ed0726b beside a flow run). The derivative's chain
+  (synthesis 14:38, floorplan and grid 1:08, CI placement 2:55, early run
+  about 2:40) is the longest; the block's alone is about 19.6 minutes here,
+  so leaving the derivative's flow out of CI would save less than two
+  minutes and still not meet the aim with margin. Synthesis takes 88% of
+  its time in one ABC call (7 minutes on the machine of run 12), and
+  changing it would change the block's netlist. CI keeps both products.
 - **Release 1.2 run:** run 12 was not one `make signoff` at the release
   commit from an empty build folder. The frozen layout was built at dff3b7a
   in the same clone and build folder (final.def identical to run 11's), the
