@@ -191,6 +191,12 @@ commit named.
   can be compared with run 12 only through its synthesized netlist
   (SHA-256 4fe1f562..., equal at this commit), its stage logs and the
   recorded figures.
+- **Derivative's hold margins at FF:** +9.2 ps in func (between
+  flip-flops in u_lms) and +2.4 ps in shift (from the port axi_wdata[26] to
+  its register, under the input delay that constraints/shift.sdc assumes),
+  in trial 13.1. The macro-input margin allows 6 ps for flat timing at a
+  top (runs/r12_eco1.rst, section 3), and these paths have less than that,
+  so a top should time them flat.
 - **make -j:** `make -j signoff-btrx40` (and `make -j signoff`) is not
   safe. scan-shift and the views' read-back name none of the files that
   they read as prerequisites, so that they never rebuild the layout, and
