@@ -223,7 +223,7 @@ one session).
 On the routed database the trial ran the rest of ``make signoff-btrx40`` in
 the working checkout, with make's -o on every stage before final.odb. It ran
 in two makes, since scan-shift and the read-back name no prerequisite (section
-9): ``make PRODUCT=btrx40 -j4`` of final.odb, final.gds, views,
+10): ``make PRODUCT=btrx40 -j4`` of final.odb, final.gds, views,
 checks-derivative and checks-bad-derivative (25 min 48 s), then ``make -j2``
 of views-readback and views-readback-bad (18 min 53 s). Sign-off was run
 beside them with --record (below). The view sessions took:
@@ -323,8 +323,37 @@ derivative does not fit in a session on this machine, and nor does the
 block's ``make signoff`` (old machine: 3 h 18 min in run 07 without ECO 1;
 about twice that here, with ECO 1's route and a second sign-off on top).
 
-9 Not done
-==========
+9 The block at this commit, measured
+====================================
+
+To time the block's ``make signoff`` on this machine, it was started in a
+fresh clone of 93b4433 with an empty build folder and nothing else running,
+and stopped by its process group in the hold repair of the clock-tree stage,
+so that the session could land. It reached:
+
+.. code-block:: text
+
+   build/flow/synth.odb: 13:40.48 elapsed, 743980 KB peak
+   build/flow/floorplan.odb: 0:31.69 elapsed, 682440 KB peak
+   build/flow/pdn.odb: 0:38.67 elapsed, 965932 KB peak
+   build/flow/place_global.odb: 31:24.42 elapsed, 2015248 KB peak
+   build/flow/place.odb: 5:51.38 elapsed, 2486272 KB peak
+   build/flow/cts_tree.odb: 2:54.78 elapsed, 4231540 KB peak
+
+The synthesized netlist's SHA-256 began 4fe1f562ffa528d8, the netlist of
+runs 06, 10, 11 and 12. In the clock-tree repair the root padding and the
+macro taps took 46 minutes, and hold repair had run 40 minutes when the run
+was stopped (1,893 endpoints with hold violations at its start). The taps
+left the 17 macro clocks between 313.5 and 375.3 ps and the clk_d4
+flip-flops between 311.2 and 376.4 ps, the figures that run 06's record
+gives; its log has 12 "moved" and 5 "kept" lines, where run 06's record says
+11 of the 17 moved. The stages reached took 1.8 to 2.8 times as long as in
+run 11 on the old machine (place_global 31:24 against 17:10, synthesis
+13:40 against 6:50), which bears out section 8's estimate for the block
+too.
+
+10 Not done
+===========
 
 - Neither release run was made: one clean ``make signoff`` of the block and
   ECO 1, and one clean ``make signoff-btrx40``, each followed by its
