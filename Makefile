@@ -58,16 +58,16 @@ units:
 	bash tb/unit/run_backend.sh
 	bash tb/unit/run_crossings.sh
 
-bench: $(RTL_READY)
+bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff_bench
 
-function-ci: $(RTL_READY)
+function-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff_function
 
-mutants: $(RTL_READY)
+mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff_mutants
 
-coverage: $(RTL_READY)
+coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff_coverage
 
 KIT_SEQ    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -75,23 +75,16 @@ RTL_FILES  = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 RTL_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('$(DESIGN_JSON)')).get('defines') or {}).items()))")
 VERILATE   = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 $(addprefix -D,$(RTL_DEFINES))
 
-# The derivative's RTL and benches are ECO 1's patched copy (eco/eco1.mk).
-ifeq ($(PRODUCT),btrx40)
-TB_DIR     = build/eco1/src/tb
-RTL_READY  = build/eco1/src/patched
-else
 TB_DIR     = tb
-RTL_READY  =
-endif
 SIM_MODELS = $(TB_DIR)/macros/*.v $(TB_DIR)/unit/icg_model.v $(KIT_SEQ)
 
-hop-latency: $(RTL_READY)
+hop-latency:
 	mkdir -p $(BUILD)/hop_latency
 	$(VERILATE) --top-module hop_latency_tb -Mdir $(BUILD)/hop_latency $(TB_DIR)/hop_latency_tb.sv $(RTL_FILES) $(SIM_MODELS)
 	$(BUILD)/hop_latency/Vhop_latency_tb | tee $(BUILD)/hop_latency.log
 	grep -q '^PASS hop_latency' $(BUILD)/hop_latency.log
 
-xstate: $(RTL_READY)
+xstate:
 	mkdir -p $(BUILD)/xstate
 	iverilog -g2012 $(addprefix -D,$(RTL_DEFINES)) -o $(BUILD)/xstate/xstate.vvp $(TB_DIR)/xstate_tb.v $(RTL_FILES) $(SIM_MODELS)
 	vvp -n $(BUILD)/xstate/xstate.vvp | tee $(BUILD)/xstate.log
@@ -117,7 +110,6 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/picture.mk
 include flow/readback.mk
-include eco/eco1.mk
 SCAN_NETLIST = $(SIGNED_NETLIST)
 include tb/scan/scan.mk
 
@@ -129,40 +121,26 @@ early: $(FLOW_BUILD)/results/place_global_ci.odb
 # -----------------------------------------------------------------------------
 
 # The flow and the RTL checks run side by side, one job each.
-# ECO 1's patched copy, which the derivative reads too, is made first, so
-# that no two jobs write it.
 ci:
-	$(MAKE) --no-print-directory eco1-src
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow ci-btrx40-flow ci-rtl
 
-ci-rtl: model-test units function-ci hop-latency xstate eco1-bench eco1-units ci-btrx40-rtl
+ci-rtl: model-test units function-ci hop-latency xstate ci-btrx40-rtl
 ci-flow: flow-ci early check-floorplan
 
 # The project's own checks, and each of them on its broken input
-checks: own-checks scan-shift hop-latency xstate check-floorplan-placed macro-hold eco1-hop-latency eco1-units
+checks: own-checks scan-shift hop-latency xstate check-floorplan-placed macro-hold
 checks-bad: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad macro-hold-bad
 
-# The frozen layout and ECO 1's layout are signed off one after the other.
-ifeq ($(PRODUCT),btrx)
-signoff: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds $(SIGNED_ODB) $(SIGNED_GDS) $(ECO1_FLOW)/synth.v \
-         views units checks checks-bad
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out build/signoff_eco1
-endif
-
-# The derivative is built, checked and signed off in one make of its own,
-# from the ECO 1 sources with five slices, with no ECO of its layout.
-.PHONY: signoff-btrx40 signoff-derivative checks-derivative checks-bad-derivative ci-btrx40-flow ci-btrx40-rtl
+# Each product is built, checked and signed off in one make of its own.
+.PHONY: signoff-btrx40 signoff-product ci-btrx40-flow ci-btrx40-rtl
+signoff:
+	$(MAKE) --no-print-directory PRODUCT=btrx signoff-product
 signoff-btrx40:
-	$(MAKE) --no-print-directory PRODUCT=btrx40 signoff-derivative
+	$(MAKE) --no-print-directory PRODUCT=btrx40 signoff-product
 
-ifeq ($(PRODUCT),btrx40)
-checks-derivative: own-checks scan-shift hop-latency xstate check-floorplan-placed macro-hold
-checks-bad-derivative: own-checks-bad scan-shift-bad hop-latency-bad xstate-bad check-floorplan-bad macro-hold-bad
-signoff-derivative: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds views checks-derivative checks-bad-derivative \
-                    views-readback views-readback-bad
+signoff-product: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds views units checks checks-bad \
+                 views-readback views-readback-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff_full
-endif
 
 ci-btrx40-flow:
 	$(MAKE) --no-print-directory PRODUCT=btrx40 flow-ci early

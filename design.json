@@ -82,7 +82,8 @@
       "+test=reset_sweep_axi",
       "+test=reset_sweep_hop",
       "+test=reset_all +seed=1",
-      "+test=reset_all +seed=2"
+      "+test=reset_all +seed=2",
+      "+test=refused_hops"
     ]
   },
   "spec": "doc/specification.rst",

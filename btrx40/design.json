@@ -1,34 +1,34 @@
 {
   "top": "btrx",
   "files": [
-    "build/eco1/src/rtl/sync_2ff.v",
-    "build/eco1/src/rtl/sync_reset.v",
-    "build/eco1/src/rtl/clock_gate.v",
-    "build/eco1/src/rtl/sram_2p_32x46.v",
-    "build/eco1/src/rtl/sram_1p_64x21.v",
-    "build/eco1/src/rtl/sram_1p_128x64.v",
-    "build/eco1/src/rtl/rstgen.v",
-    "build/eco1/src/rtl/clkgen.v",
-    "build/eco1/src/rtl/adc_if.v",
-    "build/eco1/src/rtl/mixer.v",
-    "build/eco1/src/rtl/pack_d2.v",
-    "build/eco1/src/rtl/hb1.v",
-    "build/eco1/src/rtl/pack_d4.v",
-    "build/eco1/src/rtl/hb2.v",
-    "build/eco1/src/rtl/hb3.v",
-    "build/eco1/src/rtl/dec4.v",
-    "build/eco1/src/rtl/dec5.v",
-    "build/eco1/src/rtl/bkest.v",
-    "build/eco1/src/rtl/lms.v",
-    "build/eco1/src/rtl/chf_slice.v",
-    "build/eco1/src/rtl/chf.v",
-    "build/eco1/src/rtl/farrow.v",
-    "build/eco1/src/rtl/out_fifo.v",
-    "build/eco1/src/rtl/hop_capture.v",
-    "build/eco1/src/rtl/retune.v",
-    "build/eco1/src/rtl/axi_regs_d4.v",
-    "build/eco1/src/rtl/axi_regs.v",
-    "build/eco1/src/rtl/btrx.v"
+    "rtl/sync_2ff.v",
+    "rtl/sync_reset.v",
+    "rtl/clock_gate.v",
+    "rtl/sram_2p_32x46.v",
+    "rtl/sram_1p_64x21.v",
+    "rtl/sram_1p_128x64.v",
+    "rtl/rstgen.v",
+    "rtl/clkgen.v",
+    "rtl/adc_if.v",
+    "rtl/mixer.v",
+    "rtl/pack_d2.v",
+    "rtl/hb1.v",
+    "rtl/pack_d4.v",
+    "rtl/hb2.v",
+    "rtl/hb3.v",
+    "rtl/dec4.v",
+    "rtl/dec5.v",
+    "rtl/bkest.v",
+    "rtl/lms.v",
+    "rtl/chf_slice.v",
+    "rtl/chf.v",
+    "rtl/farrow.v",
+    "rtl/out_fifo.v",
+    "rtl/hop_capture.v",
+    "rtl/retune.v",
+    "rtl/axi_regs_d4.v",
+    "rtl/axi_regs.v",
+    "rtl/btrx.v"
   ],
   "inc": [],
   "clocks": [
@@ -71,7 +71,7 @@
   "bench": {
     "top": "btrx_tb",
     "files": [
-      "build/eco1/src/tb/btrx_tb.sv"
+      "tb/btrx_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -95,19 +95,19 @@
     {
       "name": "fakeregfile_32x46",
       "model": [
-        "build/eco1/src/tb/macros/fakeregfile_32x46.v"
+        "tb/macros/fakeregfile_32x46.v"
       ]
     },
     {
       "name": "fakeram7_64x21",
       "model": [
-        "build/eco1/src/tb/macros/fakeram7_64x21.v"
+        "tb/macros/fakeram7_64x21.v"
       ]
     },
     {
       "name": "fakeram7_128x64",
       "model": [
-        "build/eco1/src/tb/macros/fakeram7_128x64.v"
+        "tb/macros/fakeram7_128x64.v"
       ]
     }
   ],

@@ -25,8 +25,13 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl flow/macro
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# ROUTE_LOCK may name a command, such as "flock FILE", under which the stage
+# runs, so that two builds side by side route one at a time. Detailed routing
+# takes about 35 GB.
+ROUTE_LOCK    ?=
+
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
-	$(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=route
+	$(ROUTE_LOCK) $(FLOW_TIME) $(ORFS_RUN) RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=route
 
 # ------------------------------------------------------------------------------
 # Finishing and GDS
@@ -65,19 +70,10 @@ finish: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds
 # ------------------------------------------------------------------------------
 # Hand-off layout
 # ------------------------------------------------------------------------------
-# The block hands over ECO 1's layout (eco/eco1.mk), made on the finished
-# one. The derivative hands over its finished layout.
-ifeq ($(PRODUCT),btrx)
-SIGNED_ODB     = build/eco1/eco.odb
-SIGNED_GDS     = build/eco1/eco.gds
-SIGNED_DEF     = build/eco1/eco.def
-SIGNED_NETLIST = build/eco1/eco.v
-else
 SIGNED_ODB     = $(FINAL_DIR)/final.odb
 SIGNED_GDS     = $(FINAL_DIR)/final.gds
 SIGNED_DEF     = $(FINAL_DIR)/final.def
 SIGNED_NETLIST = $(FINAL_DIR)/final.v
-endif
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -176,6 +172,30 @@ check-utilization: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb
 
 .PHONY: own-checks
 own-checks: clock-report check-slvt check-hold-buffers check-utilization
+
+# ------------------------------------------------------------------------------
+# Hold margin at the macro inputs
+# ------------------------------------------------------------------------------
+# The margin is derived in runs/r12_eco1.rst, section 3. The check reads the
+# final layout with the views' parasitics, one corner a session, in both
+# modes, and must fail with a margin above the layout's worst slack.
+MACRO_HOLD_MARGIN_PS = 12
+MACRO_HOLD = HOLD_ODB=$(SIGNED_ODB) HOLD_SPEF_FAST=$(VIEWS_DIR)/$(VIEW_NAME)_fast.spef HOLD_SPEF_SLOW=$(VIEWS_DIR)/$(VIEW_NAME)_slow.spef \
+             openroad -no_init -no_splash -threads 4 -exit scripts/macro_hold.tcl
+
+.PHONY: macro-hold macro-hold-bad
+macro-hold: $(SIGNED_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(ICG_VIEWS)
+	mkdir -p $(BUILD)
+	for mode in func shift; do \
+	  HOLD_SDC=constraints/$$mode.sdc HOLD_MODE=$$mode HOLD_MARGIN_PS=$(MACRO_HOLD_MARGIN_PS) \
+	    HOLD_REPORT=$(BUILD)/macro_hold_$$mode.rpt $(MACRO_HOLD) || exit 1; \
+	done
+
+macro-hold-bad: $(SIGNED_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(ICG_VIEWS)
+	mkdir -p $(BUILD)
+	! HOLD_SDC=constraints/func.sdc HOLD_MODE=func HOLD_MARGIN_PS=100 \
+	    HOLD_REPORT=$(BUILD)/macro_hold_bad.rpt $(MACRO_HOLD) > $(BUILD)/macro_hold_bad.log 2>&1
+	grep -q '^FAIL macro hold: [0-9]* pins under 100 ps' $(BUILD)/macro_hold_bad.log
 
 # Each check must fail on the broken inputs in tests/cases, for the planted
 # reason.

@@ -82,3 +82,9 @@ export PLACE_DENSITY           =  0.66
 export SCAN_CHAINS_ADC         =  6
 export SCAN_CHAINS_CFG         =  1
 export SCAN_CHAINS_BT          =  1
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# Extra hold margin at the macro inputs, read by every stage after synthesis
+export FLOW_EXTRA_SDC          =  flow/macro_hold.sdc

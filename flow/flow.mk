@@ -23,8 +23,8 @@ ORFS_REPORTS   = $(FLOW_BUILD)/reports/asap7/btrx/base
 FLOW_TIME      = env time -f '$@: %E elapsed, %M KB peak'
 
 FLOW_SDC       = constraints/flow.sdc constraints/func.sdc
-FLOW_RTL       = $(wildcard rtl/*.v) $(DESIGN_JSON) $(RTL_READY)
-FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG)) $(if $(filter btrx40,$(PRODUCT)),btrx40/macro_hold.sdc)
+FLOW_RTL       = $(wildcard rtl/*.v) $(DESIGN_JSON)
+FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG)) flow/macro_hold.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis

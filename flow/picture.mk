@@ -29,17 +29,3 @@ $(FLOORPLAN_PNG): $(FLOORPLAN_ODB) flow/floorplan_picture.tcl
 	convert MVG:$(FLOORPLAN_MVG) +dither -colors 64 PNG8:$@
 
 picture: $(FLOORPLAN_PNG)
-
-# ECO 1's cells on the placed layout: the hop channel logic in red, the
-# delay cells at the macro inputs in blue
-ECO1_MVG = $(FLOW_BUILD)/reports/eco1.mvg
-
-runs/eco1_cells.png: $(SIGNED_ODB) flow/floorplan_picture.tcl
-	mkdir -p $(dir $(ECO1_MVG))
-	PICTURE_ODB=$(abspath $<) PICTURE_MVG=$(abspath $(ECO1_MVG)) PICTURE_MARKS="eco1_channel_* #d01010 eco1_slot* #d01010 eco1_hold_* #1040d0" \
-	    openroad -no_init -no_splash -threads 1 -exit flow/floorplan_picture.tcl
-	convert MVG:$(ECO1_MVG) +dither -colors 64 PNG8:$@
-
-ifeq ($(PRODUCT),btrx)
-picture: runs/eco1_cells.png
-endif

@@ -89,42 +89,86 @@ module retune (
     // -------------------------------------------------------------------------
     // Request selection
     // -------------------------------------------------------------------------
-    reg  [1:0] request_seen;
-    reg        serve_slot;
-    reg  [1:0] issue_tag;
+    reg  [1:0]  request_seen;
+    reg         serve_slot;
+    reg  [1:0]  issue_tag;
+    reg         bt_reset_seen;
+    reg  [1:0]  pending_seen;
+    reg  [1:0]  kept;
+    reg  [13:0] kept_channel;
+    reg         kept_first;
 
-    wire       follow        = rst_d4 | bt_reset;
     wire [1:0] pending       = request_sync ^ request_seen;
-    wire       serve_pending = serve_slot ? pending[1] : pending[0];
-    wire [6:0] serve_channel = serve_slot ? slot_channel[13:7] : slot_channel[6:0];
     wire [1:0] next_tag      = issue_tag + 2'd1;
 
-    // A fourth tag in flight would overwrite the epoch entry farrow still uses.
-    wire       issue         = serve_pending & ~follow & (next_tag != farrow_tag);
+    // At the first cycle of a clk_bt reset notice, the requests seen before it
+    // are kept on this side with their channels, since the clk_bt side clears
+    // its slots after the hold time. A toggle that arrives with the notice is
+    // ignored like the later ones.
+    wire       keep          = bt_reset & ~bt_reset_seen & ~rst_d4;
+    wire [1:0] queue         = kept | (keep ? pending & pending_seen : 2'b00);
+    wire       queue_any     = |queue;
+    wire       queue_first   = (|kept) ? kept_first : serve_slot;
+    wire       queue_slot    = queue[queue_first] ? queue_first : ~queue_first;
+    wire [6:0] queue_kept    = queue_slot ? kept_channel[13:7] : kept_channel[6:0];
+    wire [6:0] queue_live    = queue_slot ? slot_channel[13:7] : slot_channel[6:0];
+    wire [6:0] queue_channel = kept[queue_slot] ? queue_kept : queue_live;
+
+    wire       live_pending  = (serve_slot ? pending[1] : pending[0]) & ~bt_reset;
+    wire [6:0] live_channel  = serve_slot ? slot_channel[13:7] : slot_channel[6:0];
+
+    // Kept requests go first, the older of two first. A fourth tag in flight
+    // would overwrite the epoch entry farrow still uses.
+    wire       issue         = (queue_any | live_pending) & ~rst_d4 & (next_tag != farrow_tag);
+    wire       issue_slot    = queue_any ? queue_slot : serve_slot;
+    wire [6:0] serve_channel = queue_any ? queue_channel : live_channel;
+    wire [1:0] kept_next     = (issue & queue_any) ? queue & ~(2'b01 << queue_slot) : queue;
+
+    always @(posedge clk_d4) begin
+        bt_reset_seen <= bt_reset;
+        pending_seen  <= pending;
+    end
 
     // While either side is in reset, the detect registers copy the synchronized
-    // toggles, so no request is seen when the reset ends.
+    // toggles, so no toggle change is seen when the reset ends.
     always @(posedge clk_d4) begin
-        if (follow) begin
+        if (rst_d4 | bt_reset) begin
             request_seen <= request_sync;
             serve_slot   <= 1'b0;
-        end else if (issue) begin
+        end else if (issue & ~queue_any) begin
             request_seen[serve_slot] <= request_sync[serve_slot];
             serve_slot               <= ~serve_slot;
         end
     end
 
+    always @(posedge clk_d4) begin
+        if (rst_d4) begin
+            kept <= 2'b00;
+        end else begin
+            kept       <= kept_next;
+            kept_first <= (issue & queue_any) ? ~queue_slot : queue_first;
+        end
+    end
+
+    always @(posedge clk_d4) begin
+        if (keep & ~kept[0])
+            kept_channel[6:0] <= slot_channel[6:0];
+        if (keep & ~kept[1])
+            kept_channel[13:7] <= slot_channel[13:7];
+    end
+
     // The acknowledge toggles are held through the reset hold time and then
     // return to the request value, which frees both slots. Clearing them to
     // zero instead would need the clk_bt side to answer back within the reset.
+    // A kept slot stays pending to the clk_bt side until its request is issued.
     always @(posedge clk_d4) begin
         if (rst_d4) begin
             if (~xhold_d4)
                 slot_ack <= request_sync;
         end else if (bt_reset) begin
-            slot_ack <= request_sync;
+            slot_ack <= request_sync ^ kept_next;
         end else if (issue) begin
-            slot_ack[serve_slot] <= request_sync[serve_slot];
+            slot_ack[issue_slot] <= request_sync[issue_slot];
         end
     end
 
@@ -237,7 +281,7 @@ module retune (
     always @(posedge clk_d4) begin
         if (rst_d4)
             drop_count <= 8'd0;
-        else if ((drop_sync ^ drop_seen) & ~follow)
+        else if ((drop_sync ^ drop_seen) & ~bt_reset)
             drop_count <= drop_count + 8'd1;
     end
 

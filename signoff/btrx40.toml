@@ -30,15 +30,15 @@ sdc  = ["constraints/shift.sdc"]
 
 [[macro]]
 name  = "fakeregfile_32x46"
-model = ["build/eco1/src/tb/macros/fakeregfile_32x46.v"]
+model = ["tb/macros/fakeregfile_32x46.v"]
 
 [[macro]]
 name  = "fakeram7_64x21"
-model = ["build/eco1/src/tb/macros/fakeram7_64x21.v"]
+model = ["tb/macros/fakeram7_64x21.v"]
 
 [[macro]]
 name  = "fakeram7_128x64"
-model = ["build/eco1/src/tb/macros/fakeram7_128x64.v"]
+model = ["tb/macros/fakeram7_128x64.v"]
 
 # -----------------------------------------------------------------------------
 # Scan, added by the flow
