@@ -644,7 +644,7 @@ saved until a hop's samples reach lms.
 The outline is a 2:1 rectangle, width W and height H = W/2, with its northeast
 quarter (x > W/2, y > H/2) removed, so the die is L-shaped. The core is the
 same L inset by m = 0.54 um on every side, with an area of
-3/8 W^2 - 3/2 W m + 4 m^2. W is the smallest multiple of 1.08 um, which puts
+3/8 W^2 - 3 W m + 4 m^2. W is the smallest multiple of 1.08 um, which puts
 H/2 on a row edge, whose core holds the synthesized standard cells and macros
 at 54% utilization. The derivative's outline is sized from its first
 synthesis and then held fixed. The table gives the outline of each product,

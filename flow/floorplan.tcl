@@ -17,9 +17,9 @@ proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsP
 # inset by CORE_MARGIN, so that the rails along its edges lie inside the die.
 # W is the smallest multiple of OUTLINE_GRID (which puts H/2 on a row edge)
 # whose core holds cells and macros at CORE_UTIL_PLAN:
-#   core = (W - 2m)(W/2 - 2m) - W^2/8 = 3/8 W^2 - 3/2 W m + 4 m^2
-# The block's netlist (13,030 um2 of cells, 2,870 um2 of macros) gives
-# W = 282.96 um. The derivative's first synthesis (13,988.8 um2 and
+#   core = (W - 2m)(W/2 - 2m) - W^2/8 = 3/8 W^2 - 3 W m + 4 m^2
+# The block's netlist of release 1.2 (13,030 um2 of cells, 2,870 um2 of
+# macros) gave W = 282.96 um. The derivative's first synthesis (13,988.8 um2 and
 # 3,033.6 um2) gave W = 292.68 um, which its settings fix as DIE_WIDTH.
 set cell_area  0.0
 set macro_area 0.0
