@@ -83,7 +83,8 @@
       "+test=reset_sweep_hop",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
-      "+test=refused_hops"
+      "+test=refused_hops",
+      "+test=reset_hop_wait"
     ]
   },
   "spec": "doc/specification.rst",

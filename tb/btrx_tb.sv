@@ -3307,6 +3307,309 @@ module btrx_tb;
   endtask
 
   // ===========================================================================
+  // Test: hop requests kept across a clk_bt reset
+  // ===========================================================================
+
+  // Strobes two clk_bt cycles apart: three requests are issued, and the next one or two wait
+  // while their tag is farrow's running tag. In the spread pattern the first two landings are
+  // 32 samples or more apart, so the two waiting requests land at least a u5 sample apart.
+  localparam int KEPT_TIGHT  = 0;
+  localparam int KEPT_SPREAD = 1;
+  localparam int KEPT_SINGLE = 2;
+
+  localparam longint SLOT_HELD = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  int          kept_ch [$]     = '{10, 20, 30, 40, 50, 60, 70, 0};
+  logic [31:0] kept_poll_ref [$];
+  int          kept_count_ref  = 0;
+  longint      kept_offset_ref = 0;
+  longint      kept_land_ref [3];
+
+  // clk_bt edges of a pattern from its first strobe
+  function automatic void kept_edges(input int shape, output int at[$]);
+    int g;
+    g = (shape == KEPT_SPREAD) ? 4 : 2;
+    at = '{0, g, g + 2, g + 4};
+    if (shape != KEPT_SINGLE)
+      at.push_back(g + 6);
+    for (int d = 0; d < (shape == KEPT_TIGHT ? 2 : shape == KEPT_SPREAD ? 1 : 0); d++)
+      at.push_back(g + 7 + d);
+  endfunction
+
+  // landings of the three issued requests by the landing rule, bench state unchanged
+  function automatic void kept_lands(input longint j, input int at[$], output longint land[3]);
+    longint st [4];
+    state_save(st);
+    for (int i = 0; i < 3; i++)
+      land[i] = strobe_model(j + at[i]);
+    state_load(st);
+  endfunction
+
+  function automatic bit kept_edges_clear(input longint j, input int at[$]);
+    foreach (at[i])
+      if (bt_on_d4(j + at[i]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic longint kept_j_phase(input longint j_from, input int bin, input int at[$]);
+    longint j;
+    j = j_phase(j_from, bin, 8);
+    while (!kept_edges_clear(j, at))
+      j = j_phase(j + 1, bin, 8);
+    return j;
+  endfunction
+
+  // First start whose issued requests land as in the reference, shifted by whole u5 frames of
+  // 32 samples, so that farrow leaves each tag at the same sample and the clk_d4 and clk_cfg
+  // phases repeat.
+  function automatic longint kept_j_aligned(input longint j_from, input int at[$]);
+    longint land [3];
+    for (longint j = j_from; j < j_from + 8000; j++) begin
+      kept_lands(j, at, land);
+      if (land[0] >= 0 && (land[0] - kept_land_ref[0]) % 32 == 0 &&
+          land[1] - land[0] == kept_land_ref[1] - kept_land_ref[0] &&
+          land[2] - land[0] == kept_land_ref[2] - kept_land_ref[0] && kept_edges_clear(j, at))
+        return j;
+    end
+    return -1;
+  endfunction
+
+  // One pattern, either as the reference or with a minimum rst_bt_n while the requests wait.
+  // A lone reset neither invents nor drops a retune, and a request seen before the notice waits
+  // only for farrow (specification, sections 3.3 and 6.3), so both runs must land alike.
+  task automatic kept_run(input bit with_reset, input longint j, input int shape, input int offset,
+                          input int base_ch);
+    int          at [$];
+    int          ch [$];
+    int          slot [$];
+    int          waiting;
+    int          count0;
+    int          n;
+    int          n_prev;
+    int          bad;
+    longint      s;
+    longint      land [3];
+    longint      t_reset;
+    longint      t_end;
+    longint      stamp;
+    longint      got;
+    longint      want;
+    longint      later [$];
+    logic [11:0] poll_addr;
+    logic [31:0] poll [$];
+    longint      t_poll [$];
+    logic [31:0] exp;
+    bit          across;
+    string       c_lands;
+    string       c_channel;
+    string       c_stamp;
+    string       c_busy;
+    axi_res_t    res;
+
+    kept_edges(shape, at);
+    waiting = (shape == KEPT_SINGLE) ? 1 : 2;
+    foreach (at[i])
+      ch.push_back(kept_ch[(base_ch + i) % kept_ch.size()]);
+    c_lands   = with_reset ? "reset.kept_request_lands" : "reset.kept_reference";
+    c_channel = with_reset ? "reset.kept_channel" : "reset.kept_reference";
+    c_stamp   = with_reset ? "reset.kept_stamp" : "reset.kept_reference";
+    c_busy    = with_reset ? "reset.kept_slot_busy" : "reset.kept_reference";
+    count0 = hs_count;
+    kept_lands(j, at, land);
+    if (!with_reset)
+      kept_land_ref = land;
+
+    // issued requests
+    for (int i = 0; i < 3; i++) begin
+      strobe(j + at[i], ch[i], s);
+      if (s < 0)
+        fail("bench.kept_pattern", $sformatf("strobe at clk_bt edge %0d is dropped by the rule", j + at[i]));
+    end
+
+    // waiting requests, then strobes that find both slots pending
+    for (int i = 3; i < at.size(); i++) begin
+      hop_at(j + at[i], ch[i]);
+      if (j + at[i] <= slot_free[slot_next]) begin
+        if (i < 3 + waiting)
+          fail("bench.kept_pattern", $sformatf("strobe at clk_bt edge %0d is dropped by the rule", j + at[i]));
+        hs_drops++;
+      end else begin
+        if (i >= 3 + waiting)
+          fail("bench.kept_pattern", $sformatf("strobe at clk_bt edge %0d finds a free slot", j + at[i]));
+        slot.push_back(slot_next);
+        slot_free[slot_next] = SLOT_HELD;
+        slot_next  = 1 - slot_next;
+        hs_count++;
+        hs_channel = ch[i];
+      end
+    end
+
+    // rst_bt_n 18 to 32 ns after the last strobe
+    t_reset = 0;
+    if (with_reset) begin
+      t_reset = offedge(bt_time(j + at[at.size() - 1]) + 18000 + longint'(offset) * 4700);
+      pulse(R_BT, t_reset, t_reset + BT_MIN);
+    end
+    if (verbose)
+      note($sformatf("%s, pattern %0d from clk_bt edge %0d, landings %0d %0d %0d, rst_bt_n at %0d ps",
+                     with_reset ? "reset" : "reference", shape, j, land[0] - k0, land[1] - k0, land[2] - k0,
+                     t_reset));
+
+    // Reads back to back from 48 samples after the first landing. One read takes 6 clk_d4
+    // cycles, fewer than the 8 between the spread pattern's waiting requests.
+    poll_addr = (shape == KEPT_SPREAD) ? A_LAND_STAMP : A_HOP_STATUS;
+    wait_until(adc_time(land[0] + 48));
+    t_end = adc_time(land[0] + 48 + 768);
+    while (now() < t_end) begin
+      axi_read(poll_addr, res);
+      poll.push_back(res.data);
+      t_poll.push_back(res.t_accept);
+    end
+
+    // every request landed, and the strobes after them were dropped and counted
+    axi_read(A_HOP_STATUS, res);
+    exp = {6'd0, 2'(hs_count), 8'(hs_drops), 8'(hs_count), 1'b1, 7'(hs_channel)};
+    expect_eq(c_lands, 64'(res.data & 32'h0300_FF80), 64'(exp & 32'h0300_FF80), "HOP_STATUS landings and tag");
+    expect_eq(c_channel, 64'(res.data[6:0]), 64'(exp[6:0]), "HOP_STATUS channel");
+    expect_eq(c_busy, 64'(res.data[23:16]), 64'(exp[23:16]), "HOP_STATUS drops");
+    if (with_reset) begin
+      land_last = kept_offset_ref + land[0] - k0;
+      rd_expect(c_stamp, A_LAND_STAMP, 32'(land_last));
+    end else begin
+      axi_read(A_LAND_STAMP, res);
+      expect_true(c_stamp, res.done && res.resp == OKAY && longint'(res.data) > land[2] - k0 && res.data % 4 == 1,
+                  $sformatf("LAND_STAMP %0d, expected above %0d and 1 mod 4", res.data, land[2] - k0));
+      land_last = longint'(res.data);
+      kept_offset_ref = land_last - (land[0] - k0);
+    end
+
+    // landings in order, each with its channel or stamp
+    n_prev = 0;
+    bad    = -1;
+    across = 1'b0;
+    foreach (poll[i]) begin
+      if (poll_addr == A_HOP_STATUS) begin
+        n = int'(poll[i][15:8] - 8'(count0));
+        if (bad < 0 && (n < n_prev || n < 1 || n > 3 + waiting || poll[i][6:0] != 7'(ch[n - 1]) ||
+                        poll[i][25:24] != 2'(count0 + n)))
+          bad = i;
+      end else begin
+        stamp = longint'(poll[i]);
+        if (stamp > land[2] - k0 && (later.size() == 0 || stamp > later[later.size() - 1]))
+          later.push_back(stamp);
+        n = (stamp == land[0] - k0) ? 1 : (stamp == land[1] - k0) ? 2 : (stamp == land[2] - k0) ? 3 :
+            (later.size() > 0 && stamp == later[later.size() - 1]) ? 3 + later.size() : 0;
+        if (bad < 0 && (n < n_prev || n < 1 || n > 3 + waiting || (n > 3 && stamp % 4 != 1)))
+          bad = i;
+      end
+      if (with_reset && n == 3 && t_poll[i] > t_reset + 6 * D4_P)
+        across = 1'b1;
+      n_prev = n;
+    end
+    expect_true(poll_addr == A_HOP_STATUS ? c_channel : c_stamp, bad < 0,
+                $sformatf("read %0d of %0d: %s %08h out of order", bad, poll.size(),
+                          poll_addr == A_HOP_STATUS ? "HOP_STATUS" : "LAND_STAMP", bad < 0 ? 0 : poll[bad]));
+    if (shape == KEPT_SPREAD)
+      expect_true(c_stamp, later.size() == 2 && later[1] == land_last,
+                  $sformatf("%0d distinct stamps of waiting requests read, expected 2", later.size()));
+    if (with_reset && !across)
+      fail("bench.kept_pattern", "no read after the reset notice found the requests still waiting");
+
+    // the same landings at the same reads as without the reset
+    if (with_reset) begin
+      bad = -1;
+      for (int i = 0; i < poll.size() && i < kept_poll_ref.size() && bad < 0; i++) begin
+        got    = (poll_addr == A_HOP_STATUS) ? longint'(poll[i][15:8] - 8'(count0)) :
+                                               longint'(poll[i]) - (land[0] - k0);
+        want   = (poll_addr == A_HOP_STATUS) ? longint'(kept_poll_ref[i][15:8] - 8'(kept_count_ref)) :
+                                               longint'(kept_poll_ref[i]) - (kept_land_ref[0] - k0);
+        if (got != want)
+          bad = i;
+      end
+      expect_true(c_stamp, poll.size() == kept_poll_ref.size(),
+                  $sformatf("%0d reads, %0d in the reference", poll.size(), kept_poll_ref.size()));
+      expect_true(c_stamp, bad < 0,
+                  $sformatf("read %0d: %0d %s, %0d in the reference", bad, got,
+                            poll_addr == A_HOP_STATUS ? "landings of the pattern" :
+                            "samples from the first landing to LAND_STAMP", want));
+    end else begin
+      kept_poll_ref  = poll;
+      kept_count_ref = count0;
+    end
+
+    // the waiting requests' slots are free again from their landing on
+    issue_prev_k = k0 + land_last - 9;
+    foreach (slot[i]) begin
+      slot_free[slot[i]] = bt_next(adc_time(k0 + land_last - 5)) + 1;
+      land_hist.push_back(adc_time(k0 + land_last));
+    end
+    while (land_hist.size() > 3)
+      void'(land_hist.pop_front());
+  endtask
+
+  task automatic test_reset_hop_wait();
+    longint j;
+    longint s1;
+    longint s2;
+    int     at [$];
+    int     shape;
+    int     a_slot;
+    need('{"reset.kept_reference", "reset.kept_request_lands", "reset.kept_channel", "reset.kept_stamp",
+           "reset.kept_slot_busy", "reset.after_kept"});
+
+    adc_mode = ADC_RANDOM;
+    watchdog_ps = 200_000_000;
+    standard_start();
+    foreach (kept_ch[i])
+      tbl_write("reset.setup", 0, kept_ch[i], tuning_word(kept_ch[i], STEP_NOMINAL));
+
+    // RUN at 0, then at 1; each pattern from either slot
+    for (int c = 0; c < 12; c++) begin
+      shape  = c % 3;
+      a_slot = (c / 3) % 2;
+      if (c % 6 == 0)
+        wr("reset.setup", A_CTRL, 32'(c / 6));
+      kept_edges(shape, at);
+
+      // reference
+      if (slot_next != a_slot)
+        hop_to("reset.land_stamp", 0);
+      wait_until(now() + 1000000);
+      j = kept_j_phase(bt_next(now()) + 70, (c * 5) % 8, at);
+      kept_run(1'b0, j, shape, c % 4, c);
+
+      // rst_bt_n while the requests wait
+      wait_until(now() + 1000000);
+      if (slot_next != a_slot)
+        hop_to("reset.land_stamp", 0);
+      wait_until(now() + 1000000);
+      j = kept_j_aligned(bt_next(now()) + 70, at);
+      if (j < 0) begin
+        fail("bench.kept_pattern", "no start found that lands like the reference");
+        continue;
+      end
+      kept_run(1'b1, j, shape, c % 4, c);
+
+      // both slots free after the reset, from slot 0
+      j = bt_next(land_hist[land_hist.size() - 3] + 540000);
+      if (j < bt_next(now()) + 3)
+        j = bt_next(now()) + 3;
+      while (bt_on_d4(j) || bt_on_d4(j + 1))
+        j++;
+      strobe(j, kept_ch[(c + 6) % kept_ch.size()], s1);
+      strobe(j + 1, kept_ch[(c + 7) % kept_ch.size()], s2);
+      if (s1 < 0 || s2 < 0)
+        fail("bench.kept_pattern", "a strobe after the reset is dropped by the rule");
+      check_settled("reset.after_kept", j + 1);
+
+      // nothing else lands
+      wait_until(now() + 1000000);
+      check_settled("reset.after_kept", bt_next(now()));
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -3364,6 +3667,12 @@ module btrx_tb;
   end
 
   initial begin
+    wait (test_id == 9);
+    test_reset_hop_wait();
+    test_done = 1'b1;
+  end
+
+  initial begin
     int seed;
     string name;
     if (!$value$plusargs("test=%s", test_name))
@@ -3385,6 +3694,7 @@ module btrx_tb;
       "reset_sweep_hop": test_id = 6;
       "reset_all":       test_id = 7;
       "refused_hops":    test_id = 8;
+      "reset_hop_wait":  test_id = 9;
       default:           fail("bench", {"unknown test ", test_name});
     endcase
     if (test_id > 0)
