@@ -89,17 +89,24 @@ A hop request is hop_strobe high for one clk_bt cycle with hop_channel valid.
 Two requests may be outstanding. The new channel's increment reaches the mixer
 at most 1 clk_bt + 4.25 clk_d4 cycles after the clk_bt edge at which
 hop_strobe is raised, or 1 clk_bt + 5.25 clk_d4 for the second of two queued
-requests.
+requests. These bounds hold when fewer than three hops are in flight, which
+holds for any strobe spacing of 32 clk_bt cycles (250 ns) or more
+(specification, section 6.3).
 
-A strobe that finds both slots pending is dropped. A strobe with hop_channel
-above 78 is refused, because the tuning words and canceller weights of
-channels 79 to 127 may never have been written. A dropped or refused strobe
-takes no slot, starts no tuning table read and changes no landing. It is
-counted in HOP_STATUS[23:16], once even when both causes apply. A strobe while
-the clk_d4 side is in reset is ignored and is not counted. Because rst_bt_n
-reaches both the capture and the count through synchronizers (specification,
-section 3.3), a dropped or refused strobe at the first clk_bt edge after
-rst_bt_n is asserted is counted, and one at the second edge may or may not be.
+Requests take two slots in turn, starting from the first after a reset. A
+strobe that finds its slot pending is dropped, which happens with two requests
+outstanding or, after a clk_bt reset, with a request that the reset kept. A
+strobe with hop_channel above 78 is refused, because the tuning words and
+canceller weights of channels 79 to 127 may never have been written. A dropped
+or refused strobe takes no slot, starts no tuning table read and changes no
+landing. It is counted in HOP_STATUS[23:16], once even when both causes apply.
+A strobe while the clk_d4 side is in reset is ignored and is not counted.
+
+Requests outstanding when rst_bt_n is asserted still land. Because rst_bt_n
+reaches the capture, the count and the clk_d4 side through synchronizers
+(specification, section 3.3), a strobe at the first clk_bt edge after rst_bt_n
+is asserted still lands, or is counted if it is dropped or refused, and one
+at the second edge may or may not.
 
 mdm_valid is high for one clk_bt cycle with each output sample on mdm_i and
 mdm_q. Samples leave in order, none is repeated, and consecutive mdm_valid
@@ -111,14 +118,15 @@ pulses are at least one clk_bt cycle apart.
 4.1 Bus protocol
 ----------------
 
-The slave handles one transaction at a time. A write is accepted when
+The slave handles one transaction at a time. A write is offered when
 axi_awvalid and axi_wvalid are both high. In the next cycle axi_awready and
 axi_wready are high together for one cycle, and the handshake completes. A
 read is accepted in the same way, one cycle after axi_arvalid is high with no
-write offered. When a write and a read are offered in the same cycle the write
-is taken first. The readies are registered, so no path runs from a valid input
-to a ready output. The response follows when the access has
-finished. Address bits [1:0] are ignored. The responses are given below.
+write offered, so a read offered while only one of axi_awvalid and axi_wvalid
+is high is taken. When a write and a read are offered in the same cycle the
+write is taken first. The readies are registered, so no path runs from a valid
+input to a ready output. The response follows when the access has finished.
+Address bits [1:0] are ignored. The responses are given below.
 
 =========  ======  ==============================================================
 Response   Code    Cases
@@ -131,8 +139,8 @@ SLVERR     10      write with axi_wstrb other than 1111; write to a read-only
 DECERR     11      address not in the map
 =========  ======  ==============================================================
 
-A refused access changes nothing. A read that ends with SLVERR or DECERR
-returns zero data.
+DECERR takes precedence over every SLVERR case. A refused access changes
+nothing. A read that ends with SLVERR or DECERR returns zero data.
 
 4.2 Register map
 ----------------
@@ -149,7 +157,7 @@ Offset   Name            Access  Reset         Content
 0x010    CTRL            RW      0x0           bit 0 RUN
 0x014    HOP_STATUS      RO      0x0           see 4.3
 0x018    LAND_STAMP      RO      0x0           converter sample index L of the last landing
-0x01C    INVALID_COUNT   RO      0x0           samples with adc_valid low since reset, wraps
+0x01C    INVALID_COUNT   RO      0x0           samples with adc_valid low from sample 0 on, wraps
 0x020    BK_POWER        RO      0x0           blocker power P
 0x024    BK_OFFSET       RO      0x0           bits [15:0] blocker offset off, two's complement
 0x028    BK_THRESH       RW      0x00001000    power threshold for adaptation
@@ -163,9 +171,13 @@ Offset   Name            Access  Reset         Content
 0x050    TBL_CMD         WO      -             1 read table word, 2 write table word
 =======  ==============  ======  ============  ==================================================
 
-Unused bits of RW registers read as zero and are ignored on write. TBL_CMD
-reads as zero. BK_POWER, BK_OFFSET, HOP_STATUS, LAND_STAMP, INVALID_COUNT and
-FIFO_DROPS are sampled in the clk_d4 cycle in which the read request is taken.
+Unused bits of every register read as zero, among them STATUS[31:2],
+HOP_STATUS[31:26] and BK_OFFSET[31:16], which is not sign-extended. Unused
+bits of RW registers are ignored on write. TBL_CMD reads as zero. BK_THRESH
+and LMS_STEP have lower limits, which the specification gives with the
+canceller (section 4.6). BK_POWER, BK_OFFSET, HOP_STATUS, LAND_STAMP,
+INVALID_COUNT and FIFO_DROPS are sampled in the clk_d4 cycle in which the read
+request is taken.
 
 4.3 Status fields
 -----------------
@@ -180,10 +192,15 @@ STATUS         1         BUSY, an access to a clk_d4 register in progress
 HOP_STATUS     6:0       channel of the last landing
 HOP_STATUS     7         LOADED, a channel has landed since reset
 HOP_STATUS     15:8      landings since reset, wraps
-HOP_STATUS     23:16     strobes dropped with both slots pending or refused for a
+HOP_STATUS     23:16     strobes dropped at a pending slot or refused for a
                          channel above 78 (section 3), wraps
 HOP_STATUS     25:24     tag of the last landing
 =============  ========  ================================================================
+
+With one transaction at a time, a STATUS read never meets an access in
+progress. A read finds BUSY set only while CORE_RESET is set, after an access
+that a clk_d4 reset ended, until the clk_d4 side has answered that access's
+request.
 
 4.4 Table window
 ----------------
@@ -214,7 +231,8 @@ The btrx and btrx40 columns give the valid indices. A TBL_CMD with a select
 past the last slice (9 to 15 in the block, 10 to 15 in the derivative) ends
 with SLVERR and changes nothing. TBL_SEL itself takes and returns any value
 from 0 to 15. On a read of a 21-bit word, TBL_DATA0 bits [31:21] and
-TBL_DATA1 read as zero. On a write, the unused bits are ignored.
+TBL_DATA1 read as zero. On a write, those bits are ignored, and bits [20:18]
+are stored and read back like the rest of the word.
 
 ID reads 0x42545258 in both products. Software that must tell them apart can
 issue a table read at select 9, with RUN at 0 and TBL_INDEX below 64, which
@@ -257,12 +275,13 @@ history macros                                      never reachable from the bus
 --------------------------
 
 While rst_cfg_n is asserted the slave holds every ready and valid output low.
-An offer in the first cycle after the clk_cfg reset ends is taken, with the
-readies high in the cycle after. While the clk_d4 side is in reset, STATUS.CORE_RESET is 1 and
-every access other than to ID and STATUS ends with SLVERR without reaching
-clk_d4. CORE_RESET follows the clk_d4 reset through a two-stage synchronizer,
-so it rises within three clk_cfg cycles of the clk_d4 reset and falls within
-three clk_cfg cycles of its end.
+With C1 the first clk_cfg rising edge at which rst_cfg_n is high, an offer
+present at C37 is taken, with the readies high for C38 (specification, section
+3.4). While the clk_d4 side is in reset, STATUS.CORE_RESET is 1 and every
+access to a clk_d4 register ends with SLVERR without reaching clk_d4.
+CORE_RESET follows the clk_d4 reset through a two-stage synchronizer, so it
+rises within three clk_cfg cycles of the clk_d4 reset and falls within three
+clk_cfg cycles of its end.
 
 5 Revisions
 ===========
@@ -277,5 +296,11 @@ Release  Change
          the dropped strobes (sections 3 and 4.3)
 1.3      the 40-tap derivative btrx40, whose fifth slice's coefficients are
          at table select 9, so that a table command is refused from select 9
-         in btrx and from select 10 in btrx40 (sections 1, 4.4 and 4.5)
+         in btrx and from select 10 in btrx40 (sections 1, 4.4 and 4.5). Hop
+         requests outstanding at a clk_bt reset still land, and a strobe
+         into a slot that one of them holds is dropped and counted. The hop
+         latency bound holds for strobes 32 clk_bt cycles apart or more,
+         BK_THRESH and LMS_STEP have lower limits, DECERR takes precedence
+         over SLVERR and coefficient bits [20:18] are stored (sections 3, 4.1,
+         4.2 and 4.4)
 =======  ======================================================================

@@ -99,7 +99,7 @@ directly. Every crossing is one of three kinds. The table lists them.
 =========================  ==============  ====================================================
 Crossing                   Kind            Rule
 =========================  ==============  ====================================================
-hop request, 2 slots       toggle + data   channel held until the slot is acknowledged
+hop request, 2 slots       toggle + data   channel held until acknowledged or kept by clk_d4
 hop acknowledge, 2 slots   toggle          returns each slot to the clk_bt side
 dropped or refused strobe  toggle          counted on the clk_d4 side
 output FIFO                Gray pointers   8 entries of 32 bits in flip-flops
@@ -110,7 +110,8 @@ reset notices              level           each side's reset state, two flip-flo
 
 Every synchronizer has two stages, and no synchronizer stage is in a scan
 chain. A toggle is detected by comparing the second stage with a third
-register on the receiving side.
+register on the receiving side. The hop and register acknowledges are
+compared with their own request toggles instead.
 
 3 Resets
 ========
@@ -171,8 +172,9 @@ rst_adc_n alone      datapath, retune core, register file and    clk_bt side ign
                      SRAM contents kept                          and sends nothing until the write side has
                                                                  restarted; clk_cfg side ends a waiting
                                                                  access and refuses new ones with SLVERR
-rst_bt_n alone       hop slots and FIFO read side reset;         clk_d4 side ignores hop toggles, empties
-                     mdm_valid low                               the FIFO and drops outputs until the read
+rst_bt_n alone       hop slots and FIFO read side reset;         clk_d4 side keeps the hop requests it has
+                     mdm_valid low                               seen and ignores later hop toggles, empties
+                                                                 the FIFO and drops outputs until the read
                                                                  side has restarted
 rst_cfg_n alone      AXI slave idle, any access in flight        clk_d4 side finishes a request it has seen
                      abandoned without a response                and then ignores the request toggle until
@@ -181,29 +183,49 @@ rst_cfg_n alone      AXI slave idle, any access in flight        clk_d4 side fin
 
 While a side is in reset as seen through its notice, the receiving side of
 every toggle crossing copies the synchronized toggle into its detect register
-and its acknowledge toggle, so no change is detected. The detect registers
-also follow the synchronized toggles during their own side's reset. A side
-that is reset holds the source registers of its crossings (request toggles,
-held data and Gray pointers) for a hold time before it clears them, so that
-the other side has certainly blocked the crossing first. An acknowledge toggle
-is not cleared but set equal to the synchronized request after the hold time,
-so that no round trip through the other side is needed within the reset. A
-lone reset therefore neither invents nor drops a retune, and the FIFO never
-sends a stale or repeated word.
+and its acknowledge toggle, so no change is detected. Hop requests that the
+clk_d4 side has already seen are the one exception, given below. The detect
+registers also follow the synchronized toggles during their own side's reset.
+A side that is reset holds the source registers of its crossings (request
+toggles, held data and Gray pointers) for a hold time before it clears them,
+so that the other side has certainly seen the notice first. An acknowledge
+toggle is not cleared but set equal to the synchronized request after the
+hold time, so that no round trip through the other side is needed within the
+reset.
 
-While a reset port is asserted, its interface takes no transfer. The AXI
-ready and valid outputs are held low from the assertion of rst_cfg_n on, by
-gating with the port itself, because the synchronized reset reaches the slave
-two clk_cfg edges later. mdm_valid and the hop slots follow the clk_bt reset
-after its two timed flip-flops, so a strobe at the first or second clk_bt edge
-of rst_bt_n may still be taken and one word may still leave.
+A hop request whose toggle the clk_d4 side has seen before the clk_bt reset
+notice arrives is kept on the clk_d4 side with its channel. It is issued when
+farrow's tag allows (section 6.3), the older of two first, and lands as
+usual. Its slot stays pending to the clk_bt side until the request is issued,
+so a strobe into that slot after the reset is dropped and counted like any
+strobe that finds its slot pending. A request toggle that arrives with the
+notice or later is ignored, as every toggle change during a reset is. A
+clk_d4 reset ends every request, kept or not. A lone reset therefore never
+invents a retune, a clk_bt reset loses no request taken before rst_bt_n is
+asserted, and the FIFO never sends a stale or repeated word.
+
+The AXI ready and valid outputs are held low from the assertion of rst_cfg_n
+on, by gating with the port itself, because the synchronized reset reaches the
+slave two clk_cfg edges later. mdm_valid and the hop slots follow the clk_bt
+reset after its two timed flip-flops, so the clk_bt side still takes strobes
+and sends words at the first two clk_bt edges of rst_bt_n. A strobe at the
+first edge is taken and lands, because its toggle reaches clk_d4 one clk_bt
+cycle before the notice. A strobe at the second edge is taken into a slot at
+the edge at which the notice starts, so its request reaches clk_d4 together
+with the notice and is ignored, unless the notice's synchronizer resolves a
+cycle later than the request's, in which case it lands. A last word may leave
+for the modem to sample at the second or third edge, and mdm_valid is low from
+the fourth edge on. From power-up, mdm_valid, mdm_i and mdm_q are undefined
+until the third clk_bt edge of rst_bt_n, and up to two words of random data
+can appear before it.
 
 3.4 Minimum reset lengths
 -------------------------
 
 A reset pulse of the minimum length below is taken in full. Each domain
 stretches its internal reset so that it covers its crossings' hold times and
-the other sides' notice synchronizers. The table gives the figures.
+the other sides' notice synchronizers. The lengths hold with clk_bt and
+clk_cfg at their rated frequencies. The table gives the figures.
 
 ===========  ===============  ==================  =========================  ===========================
 Reset        Minimum pulse    Internal reset      Crossing source hold       Notice seen by other side
@@ -215,6 +237,10 @@ rst_bt_n     4 clk_bt         16 clk_bt after     4 clk_bt cycles            3 c
 rst_cfg_n    4 clk_cfg        32 clk_cfg after    16 clk_cfg cycles          3 clk_d4 cycles (11.3 ns)
                               release             (30.1 ns)
 ===========  ===============  ==================  =========================  ===========================
+
+With C1 and B1 the first clk_cfg and clk_bt rising edges at which rst_cfg_n
+or rst_bt_n is high, numbered as in section 3.2, the clk_cfg domain is out of
+reset from C37 and the clk_bt domain from B21.
 
 All clocks must run during a reset. The three resets may be asserted and
 released in any order and at any time relative to each other.
@@ -451,6 +477,13 @@ w_k(n+1)     sat16(w_k(n) + D_k[n-1]) if tag[n-1] = tag[n], else w_k(n)
 The update from sample n - 1 is applied one sample late, so the loop has one
 sample of delay. d[n-k] for n - k < 0 is zero.
 
+LMS_STEP must be 5 or more, because the loop is unstable below 5, and the
+adapting canceller then raises a tone 0.1 MHz from the channel centre under a
+blocker 3.25 to 6.25 MHz away by up to 6.8 dB at 5, 2.9 dB at 6, 1.4 dB at 7
+and 0.7 dB at 8, and by less at larger values. BK_THRESH must be 128 or more,
+because P reads low for a weaker blocker and the loop is then unstable at
+LMS_STEP 5.
+
 When a sample's tag differs from the running tag, lms swaps weights before it
 filters that sample. If the running channel was loaded, the running weights
 ``w(n-1) + D(n-2)``, with the update applied only if tag[n-2] = tag[n-1], are
@@ -470,11 +503,12 @@ chf is a real-coefficient filter of N = 8 x CF_MACS taps (32 in the block,
 ``w[n] = sat18(rnd(sum c_k v[n-k], 16))`` for k = 0 to N - 1. The coefficients
 are s18 and belong to one of eight sets. Slice s holds taps 8s to 8s + 7 of
 every set in its fakeram7_64x21, tap 8s + t of set S at address 8S + t, in bits
-[17:0]. Bits [20:18] are not used. The slices form one delay line. A sample
-leaving slice s is written into slice s + 1's history macro, and the slices'
-partial sums are added at the end of each eight-cycle frame. Each slice reads
-one history word and one coefficient per clk_d4 cycle. The set in force for
-sample n is the set of sample n's tag, for every tap.
+[17:0]. Bits [20:18] are stored and read back, and the filter does not use
+them. The slices form one delay line. A sample leaving slice s is written into
+slice s + 1's history macro, and the slices' partial sums are added at the end
+of each eight-cycle frame. Each slice reads one history word and one
+coefficient per clk_d4 cycle. The set in force for sample n is the set of
+sample n's tag, for every tap.
 
 4.8 Farrow resampler
 --------------------
@@ -515,15 +549,30 @@ samples that reach them, so lms swaps weights, chf changes its set and farrow
 takes its new step and restarts its position at a hop while idle. After
 reset run is 0.
 
+Only lms reads the run bit. chf and farrow take exactly the samples that lms
+passes on, so the three units stop and start at the same sample. While run
+is 0, lms holds the update of the last sample it took and applies it with the
+next sample it takes, unless a swap cancels it.
+
+A write to CTRL, BK_THRESH, BK_WINDOW or LMS_STEP crosses to clk_d4 as a
+register request. With D1 the clk_d4 edge at which the first synchronizer
+stage takes the request toggle, the register takes the new value at D3. From
+D4 on, bkest forms the gate and step shift of each sample with the new
+BK_THRESH, BK_WINDOW and LMS_STEP, and lms decides with the new run bit
+whether it takes each sample that reaches it.
+
 4.10 Output FIFO
 ----------------
 
 out_fifo has eight 32-bit entries in flip-flops and Gray-coded pointers
-synchronized by two stages each way. The read side pops one word every
-second clk_bt cycle at most while it is not empty, and drives it on mdm_i and
-mdm_q with mdm_valid high for that one cycle, so mdm_valid is low for at least
-one cycle between words. A word written while the FIFO is full is dropped and
-counted. With the nominal step the FIFO holds at most two words.
+synchronized by two stages each way. The read side pops a word every second
+clk_bt cycle while it is not empty, and drives it on mdm_i and mdm_q with
+mdm_valid high for that one cycle, so mdm_valid is low for at least one cycle
+between words. A word written into the empty FIFO raises mdm_valid 2 to 4
+clk_bt cycles after the clk_d4 edge that writes it, from the two synchronizer
+stages and the pop, depending on the clock phase and on when the first stage
+resolves. A word written while the FIFO is full is dropped and counted. With
+the nominal step the FIFO holds at most two words.
 
 5 Memories
 ==========
@@ -567,8 +616,10 @@ clk_bt side has two request slots, used in turn. A strobe is taken into the
 next slot if that slot is free and hop_channel is 78 or below. The channel
 number is then stored in the slot and the slot's request toggle changes. A slot
 becomes free when its acknowledge toggle, synchronized back into clk_bt,
-equals its request toggle. The spacing between strobes is free, with at most
-two outstanding and a third dropped.
+equals its request toggle. It is free for a strobe at the third clk_bt edge
+after the acknowledge toggles, or at the fourth if the synchronizer resolves a
+cycle late. The spacing between strobes is free, and at most two requests are
+outstanding.
 
 A strobe that finds the next slot still pending is dropped. A strobe with
 hop_channel above 78 is refused. The tuning words and weights of channels 79 to
@@ -628,6 +679,17 @@ landing would overwrite an entry still in use, so a request waits before its
 tuning read while the next tag equals farrow's running tag. The hop latency
 target holds when fewer than three hops are in flight, which holds for any
 strobe spacing of 32 clk_bt cycles (250 ns) or more.
+
+The pipeline latency is fixed. With run at 1, farrow takes u5 sample j 173
+clk_adc cycles after the clk_adc edge that takes converter sample 32j + 31,
+and a word computed at that sample is written into the FIFO 7 clk_d4 cycles
+later, 201 clk_adc cycles (189.2 ns) after the converter sample. farrow
+therefore takes the tag of a landing 44 to 51 clk_d4 cycles after that
+landing's D4 (section 6.2), depending on where sample L falls in its frame of
+32 converter samples. With run at 0 the tag passes lms without waiting for a
+frame, and farrow takes it 37 to 44 clk_d4 cycles after D4. A request that
+waits is released at the clk_d4 edge at which farrow leaves the tag that the
+request would reuse, and that edge is its D2 in the table of section 6.2.
 
 6.4 Weight swap
 ---------------
