@@ -95,8 +95,9 @@ hops case adds back-to-back strobes whose middle channel never reaches lms.
 4 Runs
 ======
 
-The runs are the plusarg entries of design.json. The table gives each with
-its content and its time in Verilator, measured on the RTL named in section 7.
+The runs are the plusarg entries of design.json, and btrx40/design.json lists
+the same ten. refused_hops is given in section 12. The table gives the others
+with their content and their time in Verilator.
 
 ==========================  =========  ===============================================================
 Run                         Time (s)   Content
@@ -129,12 +130,18 @@ Run                         Time (s)   Content
 +test=reset_all +seed=1     0.96       two rounds of random traffic, all three resets in random
                                        order and length, tables read back, workload again
 +test=reset_all +seed=2     0.89       the same with other traffic, lengths and order
++test=reset_hop_wait        0.6 to     one or two hop requests waiting for farrow's tag across a
+                            1.1        minimum rst_bt_n in twelve cases, each against a reference
+                                       run without the reset, then a strobe into each slot
 ==========================  =========  ===============================================================
 
 Every reset pulse in the reset runs has the minimum length of the Block
 Specification, section 3.4, except in reset_all, where lengths are drawn
-from the minimum to three times more. The eight runs take 6.8 s together
-under the sign-off command.
+from the minimum to three times more. The first eight runs were timed on the
+RTL named in section 7 and took 6.8 s together under the sign-off command.
+reset_hop_wait was timed at commit 4146fd0 in the direct build of the
+Testbenches README, section 2.2, on a machine shared with layout runs, which
+gives the spread.
 
 5 Checks
 ========
@@ -208,6 +215,19 @@ reset.strobe_after_adc_reset    the same around E76, threshold from 3 clk_bt edg
 reset.slots_after_reset         three strobes at successive edges after a reset: two land, one
                                 is dropped
 reset.stream_resumes            after rst_bt_n the words go on in order from a later word
+reset.kept_reference            without the reset, every request of a reset_hop_wait case lands
+                                in order with its channel, the later strobes are counted as
+                                drops and LAND_STAMP is 1 mod 4
+reset.kept_request_lands        with rst_bt_n while requests wait, the HOP_STATUS landing count
+                                and tag equal the reference's
+reset.kept_channel              every polled HOP_STATUS shows the landings in order, each with
+                                its own channel and tag, and the last channel is the reference's
+reset.kept_stamp                LAND_STAMP and every polled read equal the reference's, counted
+                                from the first landing of the case
+reset.kept_slot_busy            strobes that find both slots pending before rst_bt_n are dropped
+                                and counted in HOP_STATUS
+reset.after_kept                two strobes on successive clk_bt edges after the case are both
+                                taken and land by rule, and nothing else lands
 ==============================  ================================================================
 
 5.4 Frozen weights
@@ -220,6 +240,91 @@ channel shows as a change. The channels used by own traffic, the case
 channels and sentinel channels (0, 1, 2, 3, 11, 35, 41, 59, 107, 127, less
 those in use) hold distinct patterns. Channel 43 is among the hopped
 channels and 3, 11, 35, 41 and 42 are its aliases with address bits cleared.
+
+5.5 Hop requests kept across rst_bt_n
+-------------------------------------
+
+A hop request that the clk_d4 side has seen before the clk_bt reset notice is
+kept with its channel and issued when farrow's tag allows, the older of two
+first (Block Specification, sections 3.3 and 6.3). Its slot stays pending to
+the clk_bt side until then.
+
+reset_hop_wait checks this at the ports. Strobes come two clk_bt cycles
+apart, so that three requests are issued and the next one or two wait while
+their tag is farrow's running tag. Any strobe after them finds both slots
+pending. A pulse of rst_bt_n of the minimum length is asserted 18 to 32 ns
+after the last strobe. The patterns are given in the table below. Each is run
+from either slot with RUN at 0 and at 1, which gives twelve cases.
+
+=========  ==============  ==============  ===============  =====================================
+Pattern    Requests wait   Strobes         Register polled  Spacing
+                           dropped
+=========  ==============  ==============  ===============  =====================================
+tight      2               2               HOP_STATUS       two clk_bt cycles
+spread     2               1               LAND_STAMP       four clk_bt cycles before the second
+                                                            strobe, so that the waiting requests
+                                                            land at least one u5 sample apart
+single     1               0               HOP_STATUS       two clk_bt cycles
+=========  ==============  ==============  ===============  =====================================
+
+Every case is first run without the reset as its reference. The run with the
+reset starts where its first three requests land as in the reference, shifted
+by whole u5 frames of 32 samples, so that farrow leaves each tag at the same
+point. The polled register is read back to back for 768 samples from 48
+samples after the first landing, and both runs must give the same reads. The
+check bench.kept_pattern fails a case whose strobes are not taken or dropped
+as the pattern intends.
+
+With the retune.v of release 1.2 and the rest of rtl/ unchanged, the run ended
+with ``BENCH FAIL: 40 errors in test reset_hop_wait`` on both products. The
+first error was ``reset.kept_request_lands: HOP_STATUS landings and tag:
+expected 0x3000b80, got 0x1000980``, where HOP_STATUS counted 9 landings
+instead of 11. At commit db96ce3 the run passes, and ``signoff run`` with
+``--only design,bench`` passed 15 of 15 items on both products.
+
+A strobe into a kept slot after the reset cannot be reached at the ports. In
+reset_hop_wait every kept request was issued 46 to 142 ns after the assertion
+of rst_bt_n, and the clk_bt side takes strobes again no earlier than clk_bt
+edge 17 after the release, at least 164 ns after the assertion.
+reset.kept_slot_busy therefore checks only the drops before the reset.
+
+The unit bench of retune (tb/unit/retune_tb.sv) covers that case. It drives
+farrow_tag directly and holds it one tag ahead of the last issued tag, so that
+one or two taken requests wait. rst_bt, which is also the notice into clk_d4
+in that bench, is asserted for six clk_bt cycles while they wait, and
+farrow_tag still holds them after it ends. The four cases take one or two
+requests, with the first in either slot. The clk_bt side restarts at slot 0,
+so a strobe after the reset is dropped there if slot 0 is kept. If only slot 1
+is kept, the strobe is taken into slot 0 and the strobe after it is dropped
+into slot 1. farrow_tag then moves on one tag at a time when the first request
+was in slot 0, and at once otherwise. Four more cases assert rst_d4 while one
+or two requests are kept, within rst_bt or after it. The checks are given
+below, and their messages start with ``kept:``.
+
+=========================  ======================================================================
+Step                       Checks
+=========================  ======================================================================
+while farrow holds         no tuning read before, during or after rst_bt
+strobe into a kept slot    dropped, with one drop toggle change, counted in HOP_STATUS, no slot
+                           request toggle and the slot's channel unchanged
+strobe into a free slot    taken, and waits behind the kept requests
+farrow moves on            the kept requests are read first, the older first, then the later
+                           one, each with its own channel as read address and land_inc. Moved
+                           one tag at a time, each step gives one read and one landing with
+                           its tag
+after the kept requests    the freed slots take two strobes, which land on time
+rst_d4 while kept          no tuning read or landing of the kept requests with farrow_tag free,
+                           HOP_STATUS zero, and two strobes on successive edges taken and landed
+                           after it
+=========================  ======================================================================
+
+With the retune.v of release 1.2, each of the four retune runs of
+tb/unit/run_crossings.sh (the exact synchronizer and seeds 1 to 3 of the late
+one) ended with ``UNIT FAIL retune: 39 errors``, all in the kept cases. The
+first was ``kept: slot request toggles differ after the reset``, because the
+strobe into kept slot 0 was taken. The rst_d4 cases pass on that design too,
+since it keeps no request. On the current retune.v every run of the script
+passes.
 
 6 Design review coverage
 ========================
@@ -388,8 +493,6 @@ reading below.
 The items below are not checked by these benches.
 
 #. Scan shift, test_mode and scan_en, which the shift simulation covers.
-#. hop_channel 79 to 127 in the frozen bench. Release 1.2 gives their outcome,
-   and the ECO 1 bench of section 12 checks it.
 #. FIFO_DROPS above zero, since the FIFO cannot fill with a step of at least
    1.0 and the read side never stalls.
 #. BK_POWER and BK_OFFSET with signal, other than through the words.
@@ -413,11 +516,12 @@ Verilator, and the own tests run with Verilator and Icarus.
 ==============
 
 Release 1.2 refuses hop strobes for channels 79 to 127 (specification,
-section 6.1). The frozen testbench is kept, and eco/eco1_tb.patch adds one
-run to it, which eco/eco1_design.json lists after the eight runs of section 4.
-``make eco1-src`` applies the patches to a copy of rtl/ and tb/ in
-build/eco1/src, and ``signoff run signoff/btrx_eco1.toml`` runs the bench on
-the patched RTL and on the ECO's netlist. The run is given in the table below.
+section 6.1). The refusal is part of rtl/hop_capture.v, and its checks are
+part of tb/btrx_tb.sv and tb/unit/retune_tb.sv. Both products are built and
+verified from rtl/ and tb/ directly, and the run refused_hops follows the eight
+runs of section 4 in both design descriptions. Release 1.2 itself was built
+from the frozen sources and the patches in eco/, which run only at its commit
+21bd9e7. The run is given in the table below.
 
 ==========================  =========  ===============================================================
 Run                         Time (s)   Content
@@ -432,25 +536,25 @@ Run                         Time (s)   Content
                                        HOP_STATUS after every group
 ==========================  =========  ===============================================================
 
-eco/eco1_unit_tb.patch moves the unit bench of retune (tb/unit/retune_tb.sv)
-from channels 80 to 104 to channels 21 to 34 and 55, and adds refused strobes
-alone, between two accepted ones and with both slots pending. Its checks count
-the request toggles, the tuning reads and the drop toggle changes against the
-strobes taken and refused. ``make eco1-units`` runs the crossing unit benches
-from the patched copy.
+The unit bench of retune (tb/unit/retune_tb.sv) requests channels above 78
+only in its refused cases, which place a refused strobe alone, between two
+taken ones and with both slots pending. Its checks count the request toggles,
+the tuning reads and the drop toggle changes against the strobes taken and
+refused. ``make units`` runs it through tb/unit/run_crossings.sh.
 
 Both benches were written from the interface specification, section 3, and the
 specification, section 6.1, and were seen to fail on the frozen RTL. The top
 bench gave ``BENCH FAIL: 40 errors in test refused_hops``, the first being a
 refused strobe that landed. The unit bench gave 36 errors in each retune run.
-The results on the patched RTL and on the ECO's netlist are in the run record
-of release 1.2.
+The results of release 1.2, on its RTL and on the ECO's netlist, are in its
+run record.
 
 The bench has the following known gaps:
 
 #. A refused strobe that overwrote the channel held in a pending slot could not
    be seen at the ports, since a slot's channel is read within one clk_bt
-   cycle. The unit bench reads the slot toggles, not the held channels.
+   cycle. The unit bench's refused cases read the slot toggles, not the held
+   channels.
 #. HOP_STATUS bits [23:16] count dropped and refused strobes together, as the
    interface specification gives, so no test tells the two causes apart in
    that field. The unit bench counts the drop toggle against each cause.
@@ -469,13 +573,13 @@ The bench has the following known gaps:
 13.1 Configuration
 ------------------
 
-btrx40 is the ECO 1 design with five channel-filter slices (40 taps and 19
-macros). Its design description gives the define BTRX_CF_MACS = 5 to the RTL
-and to the testbench alike. The testbench may not override the design's
-parameters, so it takes its slice count from the same define, and has four
-slices without it. The derivative runs ECO 1's patched testbench, which gives
-the eight runs of section 4 and refused_hops of section 12. The table lists
-what the slice count changes in the testbench.
+btrx40 is the block with five channel-filter slices (40 taps and 19
+macros), built from the same rtl/ and tb/. Its design description gives the
+define BTRX_CF_MACS = 5 to the RTL and to the testbench alike. The testbench
+may not override the design's parameters, so it takes its slice count from
+the same define, and has four slices without it. The derivative runs the same
+ten runs as the block. The table lists what the slice count changes in the
+testbench.
 
 ====================  ==========================  ==========================
 Item                  Block                       btrx40
@@ -483,22 +587,21 @@ Item                  Block                       btrx40
 coefficient selects   5 to 8                      5 to 9
 refused selects       9 to 15                     10 to 15
 case folders          tests/cases                 tests/cases/btrx40
-runs                  8, and 9 with ECO 1         9
 ====================  ==========================  ==========================
 
 The Interface Specification, sections 4.4 and 4.5, gives the block's selects.
 The testbench places the last coefficient select at 4 + CF_MACS, as the
 derivative's configuration sets it.
 
-The runs of the derivative and their times on the sign-off build, one run
-at a time on this machine, are given below. They took 15.5 s together, and
-the sign-off command's own figure was 14.9 s. The axi run of the block took
-0.31 s before the checks of section 13.3 were added and 0.65 s after, on the
-same machine.
+The runs of the derivative and their times are given below. The first nine
+were timed on the sign-off build, one run at a time on this machine, and took
+15.5 s together, against the sign-off command's own figure of 14.9 s. reset_hop_wait was timed as in section 4. The axi run of the block
+took 0.31 s before the checks of section 13.3 were added and 0.65 s after, on
+the same machine.
 
-==========================  =========
+==========================  ==========
 Run                         Time (s)
-==========================  =========
+==========================  ==========
 +test=workload              0.76
 +test=hops                  1.68
 +test=axi                   0.74
@@ -508,7 +611,8 @@ Run                         Time (s)
 +test=reset_all +seed=1     2.18
 +test=reset_all +seed=2     2.04
 +test=refused_hops          0.80
-==========================  =========
++test=reset_hop_wait        1.1 to 1.2
+==========================  ==========
 
 13.2 Cases
 ----------
@@ -551,8 +655,8 @@ written through select 9.
 ------------
 
 The results below were made at commit f5be073 with Verilator 5.046 under
-the sign-off command, after ``make eco1-src``. The output-rate figure of the
-workload run must lie within 33.15 to 33.25 clk_d4 cycles per output.
+the sign-off command. The output-rate figure of the workload run must lie
+within 33.15 to 33.25 clk_d4 cycles per output.
 
 ==================================================================  ==================================
 Command                                                             Result

@@ -195,9 +195,13 @@ module retune_tb;
 
     // tune_busy is combinational, so it is sampled at the clk_d4 edge that
     // takes the read rather than at the falling edge.
+    reg [6:0] read_address [0:1023];
+
     always @(posedge clk_d4) begin
-        if (tune_busy)
+        if (tune_busy) begin
+            read_address[tune_reads % 1024] = dut.u_tune.addr;
             tune_reads = tune_reads + 1;
+        end
     end
 
     // strobes in consecutive clk_bt cycles, each recorded at the edge that
@@ -383,6 +387,188 @@ module retune_tb;
                 fail("HOP_STATUS drop count wrong after refused strobes");
             if (land_count != take_count)
                 fail("landings and strobes taken differ");
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Requests kept across a clk_bt reset
+    // -------------------------------------------------------------------------
+    reg [6:0] kept_order [0:2];
+
+    // the next strobe goes into the given slot
+    task automatic align_slot(input slot);
+        begin
+            if (dut.u_capture.next_slot !== slot) begin
+                strobe(7'd45, 1'b1);
+                settle;
+                farrow_tag = land_tag;
+            end
+        end
+    endtask
+
+    // one or two requests held by farrow's tag
+    task automatic hold_requests(input integer waiting, input [6:0] base);
+        begin
+            farrow_tag = land_tag + 2'd1;
+            strobe(base, 1'b1);
+            if (waiting == 2)
+                strobe(base + 7'd1, 1'b1);
+            repeat (8) @(negedge clk_bt);
+        end
+    endtask
+
+    // Farrow leaves its tag, one step at a time or at once, and the waiting
+    // reads must follow in kept_order.
+    task automatic release_waiting(input integer count, input stepwise);
+        integer   r;
+        integer   reads_then;
+        integer   lands_then;
+        reg [1:0] tag_then;
+        begin
+            reads_then = tune_reads;
+            lands_then = land_count;
+            tag_then   = land_tag;
+            if (stepwise) begin
+                for (r = 0; r < count; r = r + 1) begin
+                    @(negedge clk_d4);
+                    farrow_tag = farrow_tag + 2'd1;
+                    repeat (8) @(negedge clk_d4);
+                    if (tune_reads != reads_then + r + 1)
+                        fail("kept: not one tuning read per tag that farrow leaves");
+                    if (land_count != lands_then + r + 1 || hop_status[6:0] != kept_order[r])
+                        fail("kept: landing or HOP_STATUS channel wrong after one step");
+                    if (hop_status[25:24] != tag_then + r[1:0] + 2'd1)
+                        fail("kept: HOP_STATUS tag wrong after one step");
+                end
+            end else begin
+                @(negedge clk_d4);
+                farrow_tag = land_tag;
+                settle;
+                if (tune_reads != reads_then + count)
+                    fail("kept: tuning reads differ from requests waiting");
+                if (land_count != lands_then + count || hop_status[6:0] != kept_order[count - 1])
+                    fail("kept: landings or last HOP_STATUS channel wrong after release");
+            end
+            for (r = 0; r < count; r = r + 1)
+                if (read_address[(reads_then + r) % 1024] != kept_order[r])
+                    fail("kept: tuning read address out of order");
+        end
+    endtask
+
+    // One or two requests wait across a clk_bt reset, starting in either slot.
+    // After the reset the clk_bt side starts again at slot 0, so a strobe is
+    // dropped there if slot 0 is kept, and otherwise taken there while the
+    // next one is dropped into kept slot 1.
+    task automatic kept_case(input integer waiting, input first_slot, input [6:0] base);
+        reg [1:0]  kept_slots;
+        reg [13:0] channels_then;
+        integer    reads_then;
+        integer    later;
+        integer    s;
+        begin
+            settle;
+            farrow_tag = land_tag;
+            align_slot(first_slot);
+            check_latency = 1'b0;
+            kept_slots = waiting == 2 ? 2'b11 : (first_slot ? 2'b10 : 2'b01);
+            later      = kept_slots[0] ? 0 : 1;
+
+            // requests wait for farrow, clk_bt reset meanwhile
+            reads_then = tune_reads;
+            hold_requests(waiting, base);
+            pulse_bt_reset(6);
+            repeat (6) @(negedge clk_bt);
+            if (tune_reads != reads_then)
+                fail("kept: request issued while farrow holds its tag");
+
+            // strobes after the reset
+            mark;
+            channels_then = dut.slot_channel;
+            strobe(base + 7'd2, later == 1);
+            strobe(base + 7'd3, 1'b0);
+            repeat (8) @(negedge clk_bt);
+            if (request_toggles != requests_mark + later)
+                fail("kept: slot request toggles differ after the reset");
+            if (drop_toggles != drops_mark + 2 - later)
+                fail("kept: strobe into a kept slot not dropped");
+            if (hop_status[23:16] != drop_count_mark + 8'd2 - later[7:0])
+                fail("kept: HOP_STATUS drop count wrong after the reset");
+            for (s = 0; s < 2; s = s + 1)
+                if (kept_slots[s] && dut.slot_channel[7*s +: 7] != channels_then[7*s +: 7])
+                    fail("kept: dropped strobe changed a kept slot's channel");
+            if (tune_reads != reads_then)
+                fail("kept: request issued while farrow holds its tag");
+
+            // kept requests first, the older first, then the later one
+            kept_order[0] = base;
+            kept_order[1] = waiting == 2 ? base + 7'd1 : base + 7'd2;
+            kept_order[2] = base + 7'd2;
+            release_waiting(waiting + later, first_slot == 1'b0);
+
+            // kept slots free again
+            check_latency = 1'b1;
+            farrow_tag = land_tag;
+            mark;
+            strobe(base + 7'd4, 1'b1);
+            settle;
+            farrow_tag = land_tag;
+            strobe(base + 7'd5, 1'b1);
+            check_counts(2, 0);
+            farrow_tag = land_tag;
+            if (hop_status[6:0] != base + 7'd5)
+                fail("kept: hop into a freed slot did not land");
+            if (land_count != take_count) begin
+                fail("kept: landings and strobes taken differ");
+                take_count = land_count;
+            end
+        end
+    endtask
+
+    // rst_d4 ends kept requests, from within the clk_bt reset or after it
+    task automatic kept_core_reset(input integer waiting, input during, input [6:0] base);
+        integer reads_then;
+        begin
+            settle;
+            farrow_tag = land_tag;
+            reads_then = tune_reads;
+            hold_requests(waiting, base);
+            if (during) begin
+                fork
+                    pulse_bt_reset(6);
+                    begin
+                        repeat (3) @(negedge clk_bt);
+                        expect_landings = 0;
+                        pulse_d4_reset(18);
+                    end
+                join
+            end else begin
+                pulse_bt_reset(6);
+                repeat (6) @(negedge clk_bt);
+                expect_landings = 0;
+                pulse_d4_reset(18);
+            end
+
+            // farrow allows every tag from here
+            farrow_tag = 2'd0;
+            repeat (30) @(negedge clk_bt);
+            if (tune_reads != reads_then)
+                fail("kept: request issued after the core reset");
+            if (hop_status !== 26'd0)
+                fail("kept: HOP_STATUS not cleared by the core reset");
+            take_count = land_count;
+            expect_landings = 1;
+
+            // both slots free
+            mark;
+            burst_channel[0] = base + 7'd2;
+            burst_channel[1] = base + 7'd3;
+            burst_taken[0]   = 1'b1;
+            burst_taken[1]   = 1'b1;
+            burst(2);
+            check_counts(2, 0);
+            farrow_tag = land_tag;
+            if (hop_status[6:0] != base + 7'd3)
+                fail("kept: hop after the core reset did not land");
         end
     endtask
 
@@ -595,6 +781,16 @@ module retune_tb;
             check_clean(7'd20 + hops[6:0]);
             farrow_tag = land_tag;
         end
+
+        // one or two requests kept across a clk_bt reset, from either slot
+        for (k = 0; k < 4; k = k + 1)
+            kept_case(1 + k / 2, k % 2, 7'd20 + 7'd10 * k[6:0]);
+
+        // core reset while requests are kept
+        for (k = 0; k < 4; k = k + 1)
+            kept_core_reset(1 + k / 2, k % 2, 7'd61 + 7'd4 * k[6:0]);
+        settle;
+        farrow_tag = land_tag;
 
         // strobes near the reset assertion, phase swept; a strobe may land only
         // before the reset reaches the clk_d4 side
