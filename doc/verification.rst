@@ -241,6 +241,12 @@ channels and sentinel channels (0, 1, 2, 3, 11, 35, 41, 59, 107, 127, less
 those in use) hold distinct patterns. Channel 43 is among the hopped
 channels and 3, 11, 35, 41 and 42 are its aliases with address bits cleared.
 
+The hops run's overlapping retunes adapt with BK_THRESH at 0 and LMS_STEP
+at 0, below the lower limits of the specification, section 4.6, so that the
+weights move within a few samples. That part checks the landings and that
+the weights of a channel whose tag never reached lms are kept, and does not
+judge the output, so the unstable loop does not void it.
+
 5.5 Hop requests kept across rst_bt_n
 -------------------------------------
 
