@@ -7,7 +7,7 @@ $(FLOW_BUILD)/reports/final.png: $(SIGNED_ODB) flow/picture.tcl
 	$(ORFS_RUN) RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@)
 	convert $@ -resize 640x -colors 64 $(FLOW_BUILD)/reports/layout.png
-	$(if $(filter btrx40,$(PRODUCT)),cp $(FLOW_BUILD)/reports/layout.png runs/btrx40_layout.png)
+	cp $(FLOW_BUILD)/reports/layout.png runs/$(if $(filter btrx40,$(PRODUCT)),btrx40_layout,layout).png
 
 .PHONY: picture
 picture: $(FLOW_BUILD)/reports/final.png
