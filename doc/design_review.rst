@@ -16,7 +16,9 @@ severity, the fix that the specification now carries and the test or run that
 covers it. A run that has not been made yet is marked as planned. Section 5
 holds the reading of ECO 1, which had the patched RTL and the frozen design.
 Section 6 holds the reading of the 40-tap derivative btrx40, which is built
-from ECO 1's patched RTL with five channel-filter slices.
+from rtl/ with five channel-filter slices. rtl/ carries ECO 1's change, and
+both products are built from it with no ECO stage. Section 7 holds a fault of
+the hop crossing that release 1.3 fixes.
 
 2 Findings
 ==========
@@ -293,11 +295,12 @@ E1-12   The comment of eco/eco1_rtl.patch gives the reason of interface section 
 ===================
 
 The derivative btrx40 is the block with five channel-filter slices (40 taps,
-19 macros), built from ECO 1's patched RTL with BTRX_CF_MACS set to 5 (the
-implementation plan, section 13). The reading took the statement of work, the
-implementation plan, section 13, and the findings DV-1 to DV-5 that an earlier
-reading of that section raised. It took btrx40/config.mk, btrx40/design.json,
-btrx40/macro_hold.sdc, flow/config.mk, flow/floorplan.tcl,
+19 macros), built from rtl/ with BTRX_CF_MACS set to 5 (the implementation
+plan, section 13). rtl/ carries ECO 1's change, so the derivative refuses hop
+strobes above channel 78 as the block does. The reading took the statement of
+work, the implementation plan, section 13, and the findings DV-1 to DV-5 that
+an earlier reading of that section raised. It took btrx40/config.mk,
+btrx40/design.json, flow/macro_hold.sdc, flow/config.mk, flow/floorplan.tcl,
 signoff/btrx40.toml with its limits and the Makefile's PRODUCT switch, and the
 derivative's first synthesis (118,500 cells) and floorplan database at
 W = 292.68 um with the logs of the floorplan and power-grid stages. Each case
@@ -312,9 +315,10 @@ tests/cases/review40/chf40_vectors.py.
 6.1 Runs
 --------
 
-Every simulation used build/eco1/src from ``make eco1-src``, with
--DBTRX_CF_MACS=5 unless the row says four slices, in Verilator 5.046 unless
-Icarus Verilog is named. V10 is a timing session on the floorplan database.
+Every simulation used build/eco1/src, the patched copy that ``make
+eco1-src`` wrote before ECO 1 was applied to rtl/, with -DBTRX_CF_MACS=5
+unless the row says four slices, in Verilator 5.046 unless Icarus Verilog is
+named. V10 is a timing session on the floorplan database.
 The runs are listed below.
 
 ====  ==============================================  ================================================================
@@ -345,7 +349,7 @@ V9    make PRODUCT=btrx40 xstate (Icarus Verilog),    Five slices fail with 40 u
                                                       and slice 4's coefficients stay unknown. Four slices pass
 V10   OpenROAD on the floorplan database with         clock uncertainty 20.0 ps at both macro clock pins in both
       constraints/flow.sdc and                        sessions, in place of clk_d4's 8 ps
-      btrx40/macro_hold.sdc, fast-corner LVT and
+      flow/macro_hold.sdc, fast-corner LVT and
       SLVT views, report_checks -path_delay min into
       u_retune.u_tune.u_ram and
       u_chf.g_slice[4].u_slice.u_hist.u_ram, with
@@ -473,9 +477,9 @@ DV-13   none       The 40-tap filter. Five 44-bit partial sums are       None   
                    counters see the same timing. A reset empties all
                    five histories
 DV-14   none       ECO 1's hop-channel limit in the derivative.          None                                              V1, V4, V8. The final netlist
-                   Synthesis read build/eco1/src/rtl/hop_capture.v, and                                                    is DV-2's run
-                   refused_hops passes at five slices, also with the
-                   macros filled at random
+                   Synthesis reads rtl/hop_capture.v, which carries it,                                                    is DV-2's run
+                   and refused_hops passes at five slices, also with
+                   the macros filled at random
 DV-15   none       Floorplan. The 19 macros are fixed in R0 or MY at     None. The estimate is judged by the first         check_floorplan and
                    their planned edges, and slice 0's channel beside     placement and global route                        check_utilization on the
                    the tuning macro is 8.62 um as in the block. Between                                                    floorplan database. Placement,
@@ -491,7 +495,7 @@ DV-15   none       Floorplan. The 19 macros are fixed in R0 or MY at     None. T
                    warnings (no via between M2 and M7) at x = 144.72 um
                    beside the tuning macro's halo, with both supply
                    nets connected
-DV-16   none       Macro-input hold. btrx40/macro_hold.sdc gives the 28  None. A change of clk_d4's uncertainty in         V10, and the macro-hold check
+DV-16   none       Macro-input hold. flow/macro_hold.sdc gives the 28    None. A change of clk_d4's uncertainty in         V10, and the macro-hold check
                    macro clock pins 20 ps of hold and 113 ps of setup    func.sdc must also be made in macro_hold.sdc      of the final layout in both
                    uncertainty. OpenSTA took 20.0 ps in place of                                                           modes (planned)
                    clk_d4's 8 ps with ideal and with propagated clocks
@@ -507,12 +511,12 @@ DV-17   none       Scan. The floorplan swapped 5,431 flip-flops and      None   
                    global placement by the block's script, six on the
                    clk_adc group, one on clk_cfg and one on clk_bt
 DV-18   none       Sign-off configuration. signoff/btrx40.toml differs   None beyond DV-7 and DV-9                         V3, and DV-1's run (planned)
-                   from signoff/btrx.toml in its name, design, files,
-                   the macro models of the patched copy and the outline
-                   goal. Modes, crossings, allowances and the inserted
-                   scan ports are the block's, which suits one RTL with
-                   a define. It includes signoff/btrx40.limits.toml,
-                   which equals the locked copy
+                   from signoff/btrx.toml in its name, design, files
+                   and the outline goal. Modes, crossings, allowances,
+                   macro models and the inserted scan ports are the
+                   block's, which suits one RTL with a define. It
+                   includes signoff/btrx40.limits.toml, which equals
+                   the locked copy
 ======  =========  ====================================================  ================================================  ==============================
 
 6.4 Findings of the plan's reading
@@ -523,8 +527,10 @@ The findings DV-1 to DV-5 are covered as the table gives.
 ======  =============  ==========================================================  ==================================================
 Id      Severity       Covered by                                                  Status
 ======  =============  ==========================================================  ==================================================
-DV-1    serious        one clean run of ``make signoff-btrx40`` at the release     Planned, after DV-7's record. DV-6 is fixed, and
-                       commit, and CI's time in a fresh clone of that commit       CI passed at ed0726b in 26.9 min (run 13)
+DV-1    serious        one clean run of ``make signoff-btrx40`` at the release     Open. Run 14 made the run at 262e8c9, and it
+                       commit, and CI's time in a fresh clone of that commit       failed at the clock report (section 6.5). DV-6 is
+                                                                                   fixed, and CI passed at ed0726b in 26.9 min
+                                                                                   (run 13)
 DV-2    serious        the bench's refused_hops run on the derivative's RTL and    Passes on the RTL (V1, also V4, and on the fixed
                        on its final netlist                                        bench). The final netlist is planned in DV-1's
                                                                                    run
@@ -548,8 +554,8 @@ every own check on its broken input as ``make checks-bad`` does for the
 block. ``make PRODUCT=btrx40 check-floorplan-bad`` failed on both broken
 inputs as planned on the derivative's placement of trial 13.1.
 
-6.5 Status after trial 13.1
----------------------------
+6.5 Status after trial 13.1 and run 14
+--------------------------------------
 
 Trial 13.1 (runs/r13_btrx40.rst, sections 6 and 7) is the derivative's first
 routed layout. It is a closure trial, stopped and resumed at its global
@@ -568,6 +574,42 @@ route, and not the clean run of DV-1. On it:
 - DV-2: gatesim passed on the synthesized and the final netlist (18 items),
   refused_hops included.
 - DV-5: the floorplan check passed on the placed database.
-- DV-1 stays open: the clean run of ``make signoff-btrx40`` at the release
-  commit has not been made, since it takes about seven hours on the present
-  machine (runs/r13_btrx40.rst, section 8).
+
+Run 14 made DV-1's run of ``make signoff-btrx40`` at the release commit
+262e8c9. Its make log shows the layout built from synthesis to GDS, with no
+violation left by detailed routing, the views written and the unit benches
+passed. The clock report then failed at the slow corner in func mode, and
+the make stopped with an error after 15,712 s (4 h 22 min):
+
+.. code-block:: text
+
+   FAIL slow func clk_d4: macro clock u_dec4.u_hist_even.u_ram/rclk at 379.0 ps widens the domain to 90.0 ps
+   FAIL slow func clk_d4: macro clock u_dec4.u_hist_odd.u_ram/rclk at 377.9 ps widens the domain to 88.9 ps
+   clock report: 2 failures at slow func
+
+The clk_d4 flip-flops spanned 289.0 to 348.1 ps (59.1 ps) and the 19 macro
+clocks 319.2 to 379.0 ps. The other own checks and the read-back were then run
+on the same layout with ``make -k PRODUCT=btrx40``. The floorplan-utilization
+check failed too (53.2% of the fixed core, 53.6% one step narrower), and the
+others passed, each own check failing on its broken input as planned. The
+macro-hold check read +17.34 ps at the worst of 1,028 timed inputs at FF in
+both modes (DV-3, DV-16). ``signoff run signoff/btrx40.toml --record`` on the
+layout gave SIGNOFF PASS btrx40 (27 passed), with gatesim on the synthesized
+and final netlists (DV-2). DV-1 stays open, since the make itself does not
+pass.
+
+7 Hop requests across a clk_bt reset
+====================================
+
+The case below was shown on the retune logic of release 1.2 and is fixed in
+release 1.3, whose layouts were built at commit 262e8c9 in run 14.
+
+======  ========  ===============================================  ===================================================  ==============================================
+Id      Severity  Failing case                                     Fix                                                  Covered by
+======  ========  ===============================================  ===================================================  ==============================================
+H-1     serious   a lone rst_bt_n erased the hop requests that     a request seen before the clk_bt reset notice is     bench run reset_hop_wait and the kept cases of
+                  waited for farrow's tag. With two requests       kept on the clk_d4 side with its channel and         the retune unit bench (verification plan 5.5);
+                  waiting behind three landings in flight,         issued when farrow's tag allows, the older of two    run 14
+                  HOP_STATUS showed 19 landings where 21 were due  first, and its slot stays pending to the clk_bt
+                                                                   side until then (spec 3.3)
+======  ========  ===============================================  ===================================================  ==============================================

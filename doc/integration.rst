@@ -7,26 +7,27 @@ PHONOLITE-BTRX Integration Notes
 ================================
 
 btrx is the Bluetooth EDR channel-extraction receiver of the combo chip, one
-flat ASAP7 block with 17 SRAM macros. It is handed over as release 1.2, with
-its views in build/views/. Release 1.2 is ECO 1 on the layout of releases 1.0
-and 1.1, which is that of run 06 (Run 06: Synthesis to GDS with the Run 05
-Fixes), rebuilt byte for byte by every clean build since. ECO 1 refuses hop
-strobes for channels 79 to 127 (interface specification, section 3) and
-raises the hold slack at every macro input to at least 12 ps at the fast
-corner (Run 12: Release 1.2, ECO 1 on the Signed-Off Layout). It adds 20
-cells and reroutes 66 nets, and moves, resizes or removes no other cell, so
-the outline, pins, macros, grid and clock tree below are those of run 06, and
-the views are written from the ECO's layout. Figures of sections 1 to 5 and 7
-come from the whole sign-off command on the layout of run 06 at commit
-2fe44de (Run 09: Closure Under the Frozen Limits, section 7), and clock
-figures from ``make clock-report`` on the same layout; run 12's record gives
-the ECO layout's figures beside them. Every figure that rests on the macros'
-typical-only views is an estimate.
+flat ASAP7 block with 17 SRAM macros. It is handed over as release 1.3, with
+its views in build/views/. Release 1.3 is open, with the misses that section
+8.3 lists. Its layout is the finished layout of run 14 (Run 14: Release 1.3,
+Hop Requests Kept Across Reset), which ``make signoff`` built
+from synthesis to GDS at commit 262e8c9 with no ECO stage. Its RTL keeps hop
+requests across a clk_bt reset (Block Specification, section 3.3) and refuses
+hop strobes for channels 79 to 127 (Interface Specification, section 3).
+Every figure that rests on the layout comes from run 14, from the clock
+reports, the own checks, the read-back of the views and the whole sign-off
+command on the finished layout (``signoff run signoff/btrx.toml --record``,
+SIGNOFF PASS btrx, and ``--release`` at commit 6484122, SIGNOFF PASS btrx).
+``make signoff`` itself stopped at
+the read-back of the views (section 6.6), so the sign-off command was run on
+its own. Every figure that rests on the macros' typical-only views is an
+estimate.
 
-The same sources also build the 40-tap derivative btrx40, handed over as
-release 1.3 with a fifth channel-filter slice and 19 macros. A chip takes
-one of the two products. Sections 1 to 8 give the block, and section 9 gives
-how to pick a product and what differs in the derivative.
+The same sources also build the 40-tap derivative btrx40, handed over in the
+same release with a fifth channel-filter slice and 19 macros, whose layout of
+run 14 was built at the same commit. A chip takes one of the two products.
+Sections 1 to 8 give the block, and section 9 gives how to pick a product and
+what differs in the derivative.
 
 1 Outline and pins
 ==================
@@ -78,11 +79,10 @@ implant, well, Gate and Active layers through M1 to M9 and Pad is obstructed
 by the same two rectangles, (0, 0) to (282.96, 70.74) and (0, 70.74) to
 (141.48, 141.48). The notch has no obstruction on any layer. The obstructions
 also cover the block's own pin shapes. Every signal pin lies on the outline,
-and OpenROAD's pin access reached each of them from outside the block
-through the obstructions (run 08). A trial abstract with the pins cut out of
-the obstructions lost the access point of adc_i[0], so none are cut. A
-placer that keeps other instances out of the whole SIZE rectangle will not
-use the notch.
+and OpenROAD's pin access reached each of them from outside the block through
+the obstructions (section 8.2). A trial abstract with the pins cut out of the
+obstructions lost the access point of adc_i[0], so none are cut. A placer that
+keeps other instances out of the whole SIZE rectangle will not use the notch.
 
 2 Routing and power
 ===================
@@ -95,18 +95,18 @@ layer. Sign-off found no net above M7 and no routing violation. M8 and M9
 carry only the power mesh. The top routes nothing over the L on any layer,
 since the abstract obstructs all of them, and it may use the notch freely.
 The table gives the use of each layer and the signal wire on it (sign-off,
-492,043 um and 1,073,351 vias in all).
+488,081 um and 1,073,084 vias in all).
 
 =====  ===============================================================  ==================
 Layer  Use in the block                                                 Signal wire (um)
 =====  ===============================================================  ==================
 M1     cell pins, standard-cell rails                                   0
-M2     standard-cell rails, signals                                     130,864
-M3     signals                                                          193,252
-M4     signals, signal pins, macro pins                                 109,955
-M5     signals, AXI and test pins, macro grid straps                    29,167
-M6     signals, macro grid straps                                       26,144
-M7     signals, power straps 0.544 um wide, 5.4 um pitch a supply       2,661
+M2     standard-cell rails, signals                                     128,869
+M3     signals                                                          193,902
+M4     signals, signal pins, macro pins                                 106,508
+M5     signals, AXI and test pins, macro grid straps                    29,790
+M6     signals, macro grid straps                                       26,827
+M7     signals, power straps 0.544 um wide, 5.4 um pitch a supply       2,183
 M8     power straps, horizontal, 1.6 um wide, 10.8 um pitch a supply    0
 M9     power straps, vertical, 1.6 um wide, 10.8 um pitch a supply      0
 =====  ===============================================================  ==================
@@ -156,7 +156,7 @@ straps.
 2.4 Power
 ---------
 
-The sign-off power is 59.57 mW, an estimate. It was computed at the typical
+The sign-off power is 59.65 mW, an estimate. It was computed at the typical
 corner (0.7 V, 25 C) in func mode with the typical SPEF and the activity of
 the bench run ``+test=workload`` (56.3 us, the workload case of two channels
 each with a Wi-Fi blocker beside it, Verification Plan, section 3), at the
@@ -168,10 +168,10 @@ Part                             Power (mW)
 ===============================  ==========
 macros, from typical views       20.2
 macros, 1.5 mW each (limits)     25.5
-combinational cells              7.4
+combinational cells              7.5
 sequential cells                 3.8
 clock network                    2.7
-total, leakage 2.4 of it         59.57
+total, leakage 2.4 of it         59.65
 ===============================  ==========
 
 3 Clocks
@@ -205,7 +205,7 @@ edges {1 2 5} and {1 2 9} of clk_adc and are timed with clk_adc as one
 synchronous system. Each divided clock is high for exactly the high phase of
 clk_adc (470.6 ps), so duty-cycle error at the clk_adc port reaches every
 divided register. The worst minimum pulse width slack in func at the slow
-corner is +405.3 ps. The divided clocks keep running while rst_adc_n is
+corner is +407.1 ps. The divided clocks keep running while rst_adc_n is
 asserted, and in shift mode test_mode opens both gates.
 
 3.3 Insertion delay
@@ -220,12 +220,12 @@ pins are listed apart from the flip-flops.
 =========  ================  ======  ================  ================  ================
 Port       Sinks             Count   Slow (ps)         Typical (ps)      Fast (ps)
 =========  ================  ======  ================  ================  ================
-clk_adc    clk_adc flops     982     280.9 to 303.9    201.5 to 223.9    157.6 to 180.2
-clk_adc    clk_d2 flops      278     326.5 to 331.6    237.0 to 242.0    187.0 to 192.3
-clk_adc    clk_d4 flops      3,916   280.8 to 347.2    204.3 to 265.2    162.7 to 221.7
-clk_adc    clk_d4 macros     17      291.7 to 351.5    213.3 to 260.4    170.3 to 211.4
-clk_cfg    clk_cfg flops     108     100.2 to 103.7    70.5 to 74.0      54.1 to 57.8
-clk_bt     clk_bt flops      82      153.7 to 161.0    109.1 to 117.3    85.1 to 93.9
+clk_adc    clk_adc flops     982     282.2 to 296.9    202.6 to 216.3    158.6 to 172.4
+clk_adc    clk_d2 flops      278     331.4 to 337.0    240.9 to 246.2    190.5 to 195.7
+clk_adc    clk_d4 flops      3,936   285.8 to 351.6    205.7 to 267.5    162.2 to 222.2
+clk_adc    clk_d4 macros     17      291.9 to 348.1    218.8 to 259.7    176.5 to 211.5
+clk_cfg    clk_cfg flops     108     102.8 to 109.3    72.3 to 78.3      55.6 to 61.5
+clk_bt     clk_bt flops      82      146.9 to 160.9    104.3 to 117.1    80.4 to 93.3
 =========  ================  ======  ================  ================  ================
 
 In shift mode clk_adc clocks the clk_d2 and clk_d4 registers and the macros
@@ -237,8 +237,8 @@ the same as in func mode.
 =========  ==============================  ======  ================  ================  ================
 Port       Sinks                           Count   Slow (ps)         Typical (ps)      Fast (ps)
 =========  ==============================  ======  ================  ================  ================
-clk_adc    clk_adc, clk_d2, clk_d4 flops   5,176   280.8 to 347.2    201.5 to 265.2    157.6 to 221.7
-clk_adc    macros                          17      291.7 to 351.5    213.3 to 260.4    170.3 to 211.4
+clk_adc    clk_adc, clk_d2, clk_d4 flops   5,196   282.2 to 351.6    202.6 to 267.5    158.6 to 222.2
+clk_adc    macros                          17      291.9 to 348.1    218.8 to 259.7    176.5 to 211.5
 =========  ==============================  ======  ================  ================  ================
 
 3.4 Clock arrival at the ports
@@ -259,15 +259,15 @@ from them at the slow corner.
 =========  ===============================  ===============  ==========================
 Clock      Mean arrival, SS / TT / FF (ps)  Port registers   Farthest from mean, SS
 =========  ===============================  ===============  ==========================
-clk_adc    270.2 / 196.1 / 155.5            25               8.1 ps (limit 47.1)
-clk_d2     307.2 / 223.8 / 177.5            none             -
-clk_d4     286.7 / 212.9 / 173.3            none             -
-clk_cfg    93.7 / 66.7 / 51.9               78               1.7 ps (limit 94.1)
-clk_bt     146.3 / 105.5 / 83.4             51               3.2 ps (limit 390.6)
+clk_adc    269.2 / 195.0 / 154.2            25               3.1 ps (limit 47.1)
+clk_d2     311.1 / 226.9 / 180.1            none             -
+clk_d4     292.1 / 217.8 / 177.7            none             -
+clk_cfg    97.4 / 69.4 / 54.1               78               2.9 ps (limit 94.1)
+clk_bt     139.2 / 99.7 / 78.1              51               3.2 ps (limit 390.6)
 =========  ===============================  ===============  ==========================
 
 In shift mode, where clk_adc clocks the clk_d2 and clk_d4 registers too,
-sign-off measured the clk_adc mean at 284.7 / 210.3 / 170.1 ps, and clk_cfg
+sign-off measured the clk_adc mean at 288.8 / 213.9 / 173.4 ps, and clk_cfg
 and clk_bt as in func.
 
 4 Resets
@@ -288,16 +288,19 @@ rst_adc_n    4 clk_adc (3.76 ns)   clk_adc logic from E68, clk_d4       datapath
                                                                         with SLVERR
 rst_bt_n     4 clk_bt (31.25 ns)   16 clk_bt cycles after release       hop slots and FIFO read side reset, mdm_valid
                                                                         low, FIFO emptied and outputs dropped by the
-                                                                        clk_d4 side until the read side has restarted
+                                                                        clk_d4 side until the read side has restarted,
+                                                                        hop requests already seen by the clk_d4 side
+                                                                        kept and issued when farrow's tag allows
 rst_cfg_n    4 clk_cfg (7.53 ns)   32 clk_cfg cycles after release      AXI slave idle, any access in flight abandoned
                                                                         without a response, ready and valid outputs
                                                                         low from the assertion on
 ===========  ====================  ===================================  =================================================
 
 All three clocks must run while any reset is asserted. The resets may be
-asserted and released in any order and at any time relative to each other, and
-a lone reset neither invents nor drops a retune, nor makes the FIFO send a
-stale or repeated word (Block Specification, section 3.3). Software must wait
+asserted and released in any order and at any time relative to each other.
+A lone reset never invents a retune, a clk_bt reset loses no hop request
+taken before rst_bt_n is asserted, and the FIFO never sends a stale or
+repeated word (Block Specification, section 3.3). Software must wait
 until STATUS.CORE_RESET reads 0 before it accesses a clk_d4 register, since
 such an access ends with SLVERR while the clk_d4 side is in reset (Interface
 Specification, section 4.6). After rst_adc_n the RUN bit is 0.
@@ -327,12 +330,12 @@ mode's mean arrival, so hold at each port was also checked with no delay
 outside the block, and it passed in both modes. The written SDC of the views
 is read on the routed block with the slow corner's SPEF and names the
 reference pins that sign-off takes there:
-``u_mixer.g_rotate[6].y[7]$_SDFF_PP0_/CLK`` for clk_adc,
-``u_axi_regs.req_wdata[23]$_SDFFCE_PP0P_/CLK`` for clk_cfg and
-``u_retune.u_capture.drop_toggle$_SDFFE_PP0P_/CLK`` for clk_bt. In shift mode
-clk_adc counts from ``u_hb3.delay_q[103]$_SDFF_PP0_/CLK``. The
-resets, scan_in and scan_out have no budget and are bounded by the exceptions
-of section 5.3. test_mode and scan_en are held constant in each mode.
+``u_pack_d2.p2_q1[4]$_SDFFE_PP0N_/CLK`` for clk_adc,
+``u_axi_regs.rvalid$_SDFFE_PP0P_/CLK`` for clk_cfg and
+``u_out_fifo.mdm_i[15]$_SDFFE_PP0P_/CLK`` for clk_bt. In shift mode clk_adc
+counts from ``u_lms.acc_i[27]$_DFFE_PP_/CLK``. The resets, scan_in and
+scan_out have no budget and are bounded by the exceptions of section 5.3.
+test_mode and scan_en are held constant in each mode.
 
 5.2 Constraint files
 --------------------
@@ -409,8 +412,8 @@ transition that BUFx2_ASAP7_75t_R produces into that port's own load and
 4 fF at the corner (build/views/work/port_transitions_<corner>.tcl), and no
 load is put on any pin. The arcs therefore hold no driver delay, the pin
 capacitances are the block's own, and the top adds its driver and its load.
-At the slow corner this transition is 91.7 ps at clk_adc, 121.4 ps at clk_bt,
-62.3 ps at clk_cfg and 32 to 41 ps at the converter inputs.
+At the slow corner this transition is 93.2 ps at clk_adc, 114.0 ps at clk_bt,
+65.7 ps at clk_cfg and 31 to 41 ps at the converter inputs.
 
 write_timing_model sets the SDC's derates aside, so the tool's arcs are
 nominal. The session therefore times every port again, once with the
@@ -450,13 +453,13 @@ the func models, with the late arrival first.
 =========  ==================  ==================  ==================
 Clock      Slow (ps)           Typical (ps)        Fast (ps)
 =========  ==================  ==================  ==================
-clk_adc    250.77 / 215.29     186.26 / 159.19     150.01 / 129.11
-clk_bt     108.34 / 92.66      83.51 / 70.45       70.56 / 59.52
-clk_cfg    74.58 / 62.01       54.85 / 46.01       43.97 / 37.06
+clk_adc    249.77 / 214.08     184.76 / 158.45     148.70 / 127.84
+clk_bt     103.40 / 87.42      78.58 / 66.25       65.69 / 55.16
+clk_cfg    77.27 / 64.10       56.85 / 47.81       45.81 / 38.66
 =========  ==================  ==================  ==================
 
 In the shift models clk_adc also reaches the clk_d2 and clk_d4 registers, and
-its reference arrival is 268.85 / 225.76 ps at the slow corner. clk_bt and
+its reference arrival is 273.66 / 228.95 ps at the slow corner. clk_bt and
 clk_cfg are the same as in func mode.
 
 6.3 Constraints at the top
@@ -503,11 +506,11 @@ mdm_valid, mdm_i, mdm_q                      clock to output from clk_bt
 axi_* outputs                                clock to output from clk_cfg
 axi_awready, axi_wready, axi_bvalid,         also combinational from rst_cfg_n
 axi_arready, axi_rvalid
-scan_in, func mode                           setup and hold on scan_in[4], [6] and [7], to clk_adc, clk_cfg
-                                             and clk_bt, and none on the others, whose chains begin at a
-                                             clk_d2 or clk_d4 register
-scan_out, func mode                          clock to output on scan_out[3], [6] and [7] only, for the same
-                                             reason
+scan_in, func mode                           setup and hold on scan_in[4] and [5] to clk_adc, [6] to clk_cfg
+                                             and [7] to clk_bt, and none on the others, whose chains begin
+                                             at a clk_d2 or clk_d4 register
+scan_out, func mode                          clock to output on scan_out[3], [4], [6] and [7] only, for the
+                                             same reason
 scan_in, shift mode                          setup and hold on every bit to its chain's shift clock: [0] to
                                              [5] to clk_adc, [6] to clk_cfg, [7] to clk_bt
 scan_out, shift mode                         clock to output on every bit from its chain's shift clock
@@ -542,28 +545,31 @@ constrained as in section 6.3, and compares the worst setup and hold slack
 of each port group, and of each port, with the block's own session on the
 routed database with the same SPEF. The model's slack must lie within 20 ps
 of the block's and never more than 5 ps above it. The table gives the
-largest difference per mode and corner from run 11, the model's slack less
+largest difference per mode and corner from run 14, the model's slack less
 the block's.
 
-=====  =======  =======================  ===========================  =======
-Mode   Corner   Port groups (ps)         Ports (ps)                   Verdict
-=====  =======  =======================  ===========================  =======
-func   slow     +0.35 to +2.96           up to +3.12 (adc_i[5] hold)  pass
-func   typical  +0.21 to +1.77           up to +1.81                  pass
-func   fast     +0.09 to +1.19           up to +1.22                  pass
-shift  slow     +0.02 to +2.14           up to +3.17 (scan_in[3]      pass
+=====  =======  =======================  ==============================  =======
+Mode   Corner   Port groups (ps)         Ports (ps)                      Verdict
+=====  =======  =======================  ==============================  =======
+func   slow     +0.35 to +2.87           up to +7.18 (hop_channel[6]     fail
                                          hold)
-shift  typical  -0.29 to +1.45           up to +1.71                  pass
-shift  fast     -0.13 to +0.88           up to +1.32                  pass
-=====  =======  =======================  ===========================  =======
+func   typical  +0.19 to +1.71           up to +6.28 (hop_channel[6]     fail
+                                         hold)
+func   fast     +0.10 to +1.11           up to +4.91 (hop_channel[6]     pass
+                                         hold)
+shift  slow     -0.17 to +2.21           up to +3.28 (scan_in[0] hold)   pass
+shift  typical  -0.45 to +1.37           up to +1.84 (scan_in[2] hold)   pass
+shift  fast     -0.25 to +0.85           up to +1.20 (scan_in[3] hold)   pass
+=====  =======  =======================  ==============================  =======
 
-The model reads at most 3.2 ps more slack than the block. At the worst
-converter input at SS (adc_i[3] setup, +2.15 ps) the largest part is the top's
-clock driver. The model gives each pin one capacitance, while the block's
-early analysis loads the driver with its pins' smaller early capacitance
-(10.82 fF against 11.63 fF at clk_adc), so the capturing edge reaches the
-model 2.2 ps later than it reaches the block's tree. Run 08's models, written
-from ideal port edges without derates, read up to 55.4 ps more.
+Every port group is within the tolerances, and so is every port but
+hop_channel[6]. There the model's hold slack lies 7.18 ps (slow) and 6.28 ps
+(typical) above the block's, so the func read-back fails. The block's own
+hold slack at that port is 3,594.59 ps at the slow corner, so the error does
+not put the hop input budget at risk. At every other port the model reads at
+most 3.28 ps more slack than the block (scan_in[0] hold, shift, slow). A top
+that checks hold at hop_channel[6] through the model must allow for 7.2 ps
+less slack than the model gives.
 
 7 Test
 ======
@@ -576,14 +582,20 @@ on clk_adc, and holds every reset synchronizer output released. scan_en
 selects the scan input of every flip-flop. The 38 synchronizer stages have
 scan input and enable tied low and are in no chain. SDFH has only an inverted
 output, so a chain of odd length delivers its input inverted. The table gives
-the 5,305 chained flip-flops of the final netlist as ``make scan-shift``
+the 5,325 chained flip-flops of the final netlist as ``make scan-shift``
 traced them, and every chain shifted as traced.
 
 =======  ===================  =====================  ========  ==============
 Chain    Ports                Shift clock            Flops     scan_out
 =======  ===================  =====================  ========  ==============
-0 to 5   scan_in[0] to [5],   clk_adc                858 each  true
-         scan_out[0] to [5]
+0, 1     scan_in[0] and [1],  clk_adc                861 each  inverted
+         scan_out[0] and [1]
+2        scan_in[2],          clk_adc                862       true
+         scan_out[2]
+3, 4     scan_in[3] and [4],  clk_adc                861 each  inverted
+         scan_out[3] and [4]
+5        scan_in[5],          clk_adc                862       true
+         scan_out[5]
 6        scan_in[6],          clk_cfg                96        true
          scan_out[6]
 7        scan_in[7],          clk_bt                 61        inverted
@@ -600,13 +612,13 @@ not timed or simulated.
 8.1 Not covered by sign-off
 ---------------------------
 
-The table lists what the sign-off of run 06's layout did not cover.
+The table lists what the sign-off of run 14's layout did not cover.
 
 ==================================  ===============================================================
 Item                                State
 ==================================  ===============================================================
-DRC                                 the deck ran on 87 of the die's 435 windows, and 76,258 markers
-                                    in 19 rules that stock blocks also break were not judged
+DRC                                 the deck ran on 87 of the die's 435 windows, and 76,819 markers
+                                    in 18 rules that stock blocks also break were not judged
 Antenna                             not checked, since the kit has no antenna rules
 LVS                                 the kit has no LVS deck, so the GDS metal was traced to the
                                     cells' pins and no device was extracted
@@ -617,30 +629,29 @@ Timing model                        no model for capture, and no arc to the regi
                                     divided clocks (section 6.5)
 Capture mode, ATPG                  no SDC and no patterns, the scan test shifts only
 Top level                           the abstract was placed and its 196 signal pins routed in an
-                                    empty top (run 08), while the supply connection and flat
+                                    empty top (section 8.2), while the supply connection and flat
                                     timing at a top were not tried
 ==================================  ===============================================================
 
 8.2 Views against the block
 ---------------------------
 
-Each view was read back with the tool an integrator would use, first in run
-08, again in run 11 with the models of section 6, and in run 12 from the
-ECO's layout, where the models read within +3.54 ps of the block at every
-port. The abstract placed in an empty top, and the detailed router reached
-all 196 signal pins with no violation, although global routing congests the
-cells along the notch edge where the converter pins lie inside the
-obstruction. Each corner's SPEF of the ECO's layout, read into btrx.v alone,
-annotates all 110,220 nets that have a driver and a load.
-The kit has one extraction rule set, so the three SPEF files hold the same
-parasitics and differ only in their date line.
+Each view of run 14 was read back with the tool an integrator would use
+(``make views-readback``). The abstract placed in an empty top, and the
+detailed router reached all 196 signal pins with no violation, although
+global routing found 44 congested cells, all on the abstract's edge. Each
+corner's SPEF, read into btrx.v alone, annotates all 110,160 nets that have a
+driver and a load. The kit has one extraction rule set, so the three SPEF
+files hold the same parasitics and differ only in their date line.
 The table lists where a view differs from the block's own figures.
 
 ==============================  ===============================================================
 View                            Difference from the block
 ==============================  ===============================================================
 Timing model                    within the tolerances of section 6.6 at every port group and
-                                every port, in both modes and at all three corners
+                                every port, in both modes and at all three corners, but the
+                                hold arc of hop_channel[6] in func mode, 7.18 ps above the
+                                block at the slow corner and 6.28 ps at the typical one
 GDS                             the 17 macro instances reference three cells that the file
                                 does not define, since the kit has no layout for them, so the
                                 chip's stream-out must supply the SRAM layouts
@@ -655,19 +666,25 @@ The project's open items are listed below.
 ======================================  ==============================================================
 Item                                    State
 ======================================  ==============================================================
-Hold at the fast corner                 at least 12 ps at every macro input since ECO 1, a margin for
-                                        the macros' typical-only views and for flat timing at a top,
-                                        where no flat timing was run
+Hold at the fast corner                 at least 12 ps at every timed macro input, from the flow's own
+                                        hold margin at the macro inputs (flow/macro_hold.sdc), with
+                                        15.48 ps at the worst in both modes (``make macro-hold``). The
+                                        margin covers the macros' typical-only views and flat timing
+                                        at a top, where no flat timing was run
 Shift-mode and scan port budgets        none in the locked limits, so shift.sdc bounds each such port
                                         with a maximum delay and a written reason (section 5.3)
-ECO stage                               eco/eco1.tcl keeps every wire but those of the nets that the
-                                        change touches, yet the router still sweeps the whole block in
-                                        its first iterations (about 30 GB), and about 50 spacing markers
-                                        of kept clock-root wires stay in its own check (run 12)
+Model read-back                         the func model's hold arc of hop_channel[6] reads 7.18 ps
+                                        (slow) and 6.28 ps (typical) more slack than the block, over
+                                        the 5 ps tolerance of section 6.6, so ``make views-readback``
+                                        and with it ``make signoff`` fail at commit 262e8c9
 Routing memory                          detailed routing needs about 35 GB, so a routing run needs the
                                         machine to itself
-Derivative layout                       the figures of btrx40's layout listed in section 9.6 are not in
-                                        this document, and the record of run 13 will give them
+Derivative layout                       the derivative's clock report fails at the slow corner and its
+                                        floorplan-utilization check fails (section 9.6), so ``make
+                                        signoff-btrx40`` stops at the clock report. Its other own
+                                        checks and the read-back were run after it. Its read-back fails
+                                        at hop_channel[5] and [6], and the sign-off command passed on
+                                        its layout (run 14)
 ======================================  ==============================================================
 
 9 Derivative btrx40
@@ -688,17 +705,17 @@ gives how each product is built and where its views are written.
 =======  =======  ==========================  ====================  =====================================
 Product  Release  Command                     Views                 Layout handed over
 =======  =======  ==========================  ====================  =====================================
-btrx     1.2      ``make signoff``            build/views/          ECO 1 on the layout of run 06
-btrx40   1.3      ``make signoff-btrx40``     build/btrx40/views/   the derivative's finished layout,
-                                                                    with no ECO
+btrx     1.3      ``make signoff``            build/views/          run 14, with no ECO
+btrx40   1.3      ``make signoff-btrx40``     build/btrx40/views/   run 14, with no ECO, two own checks
+                                                                    fail (section 9.6)
 =======  =======  ==========================  ====================  =====================================
 
-``make signoff`` builds and signs off the block's frozen layout and ECO 1's
-layout and leaves the derivative alone. ``make signoff-btrx40`` builds the
-derivative from the RTL of release 1.2 with five slices, writes its views,
-runs the project's own checks and the read-back of section 6.6 on them, and
-signs the layout off under its own locked limits. The views carry the
-product's name in their file names, as the table lists.
+Each command builds its product from rtl/ in its own build folder, from
+synthesis to GDS, the derivative with five slices. It then writes the views,
+runs the unit benches, the project's own checks with each of them on its
+broken input and the read-back of section 6.6, and signs the layout off
+under the product's own locked limits. The views carry the product's name in
+their file names, as the table lists.
 
 ===================  ==================================  ====================================
 View                 btrx, build/views/                  btrx40, build/btrx40/views/
@@ -737,10 +754,9 @@ cover the pin shapes.
 --------
 
 The pins keep the block's edges, layers, shapes, counts and order (section
-1.2), and move with the wider outline. The table gives the spans that the
-floorplan rule of the Block Specification, section 7, yields for the
-derivative. They were derived from the rule and have not yet been read from
-btrx40.lef.
+1.2), and move with the wider outline. The table gives the spans read from
+btrx40.lef of run 14, which are those that the floorplan rule of the Block
+Specification, section 7, yields for the derivative.
 
 ===============  ==========================  =====  =====  ===========================
 Interface        Edge                        Layer  Pins   Span along the edge (um)
@@ -752,8 +768,11 @@ Test             south                       M5     18     x 222.5 to 289.7
 ===============  ==========================  =====  =====  ===========================
 
 The M9 supply straps keep the width, pitch and offsets of section 2.2, so
-the wider die holds more of them. Their number and lengths will be read from
-btrx40.lef in run 13.
+the wider die holds 27 of each supply, with their left edges at
+x = 7.84 + 10.8 k um for VDD and x = 2.44 + 10.8 k um for VSS (k = 0 to 26).
+The straps west of x = 146.34 um (13 of VDD, 14 of VSS) run from y = 0.531
+to 145.809 um, and those east of it (14 of VDD, 13 of VSS) from y = 0.531 to
+72.17 um, below the notch.
 
 9.4 Macros
 ----------
@@ -773,45 +792,96 @@ defining them, so the chip's stream-out must supply the SRAM layouts for all
 The locked limits add 1.5 mW to the typical-view power of every macro in the
 sign-off's IR analysis. This gives 28.5 mW for the derivative's 19 macros,
 against the block's 25.5 mW in section 2.4. The derivative's total power,
-its workload current, its worst drop on each rail and the share of the 3%
-limit left for the chip come from its own sign-off and are not yet known.
-Both of the block's worst points lie at channel-filter macros south of the
-notch, and the derivative places a fifth column in that region, so the
-block's IR figures of section 2.3 must not be used for the derivative.
+measured by the sign-off command on its layout of run 14 at the workload,
+is 65.01 mW at TT (estimate). Its worst static drop is 1.49% (10.4 mV) on VDD
+at u_chf.g_slice[0].u_slice.u_coef.u_ram and 1.00% (6.98 mV) on VSS at
+u_chf.g_slice[4].u_slice.u_hist.u_ram, which leaves 1.51% of the 3% limit on
+VDD for the chip (estimates). The block's IR figures of section 2.3 must not
+be used for the derivative.
 
-9.6 Clocks, timing and figures to come
---------------------------------------
+9.6 Clocks, timing and own checks
+---------------------------------
 
 The derivative has the clock ports, uncertainties, divided clocks, port
 budgets, constraint files and exceptions of sections 3.1, 3.2 and 5, and its
-timing models have the arcs by port and the limits of sections 6.4 and 6.5.
-Its flow repairs hold with 12 ps more uncertainty at the macro clock pins,
-so that the margin of at least 12 ps at every macro input at the fast corner
-comes from the flow rather than from an ECO. ``make signoff-btrx40`` checks
-that margin with ``make macro-hold``. The floorplan stage swaps 5,431
-flip-flops for scan flip-flops, 38 of them synchronizer stages that stay out
-of the chains, so 5,393 flip-flops are chained, against the block's 5,305
-(section 7).
+timing models have the arcs by port and the limits of sections 6.4 and 6.5. In
+func mode its scan arcs are on scan_in[4], [6] and [7] and on scan_out[3], [6]
+and [7] only, since its chains begin and end at other registers than the
+block's. Its flow reads the hold margin at the macro inputs of section 8.3.
+The floorplan stage swaps 5,451 flip-flops for scan flip-flops, 38 of them
+synchronizer stages that stay out of the chains, and global placement stitched
+the other 5,413 into six chains of 876 on clk_adc, one of 96 on clk_cfg and
+one of 61 on clk_bt.
 
-The figures of sections 1 to 8 that rest on the layout are the block's and
-are not carried over to the derivative. The table lists them. The record of
-run 13, the derivative's sign-off, will give each of them, and they are left
-out of this document until then.
+The table gives the insertion delay of the derivative's layout of run 14 in
+func mode, from its clock reports
+(build/btrx40/views/btrx40_clocks_{slow,typ,fast}_func.rpt), as in section
+3.3.
 
-=========================================================  ================
-Figure                                                     Section
-=========================================================  ================
-signal wire per layer and via count                        2.1
-supply strap count and lengths                             2.2, 9.3
-static IR drop per rail and the share left for the chip    2.3
-power at the workload and its parts                        2.4
-minimum pulse width slack of the divided clocks            3.2
-insertion delay per sink group, func and shift             3.3
-mean clock arrival and distance of the port registers      3.4
-reference pins of the port budgets                         5.1
-reference arrival in the timing models                     6.2
-model read-back against the layout                         6.6
-scan chain lengths                                         7
-hold slack at the macro inputs at the fast corner          8.3
-pin spans read from the abstract                           9.3
-=========================================================  ================
+=========  ================  ======  ================  ================  ================
+Port       Sinks             Count   Slow (ps)         Typical (ps)      Fast (ps)
+=========  ================  ======  ================  ================  ================
+clk_adc    clk_adc flops     982     280.1 to 296.6    200.6 to 217.7    156.8 to 174.5
+clk_adc    clk_d2 flops      278     328.0 to 333.2    238.2 to 243.4    188.3 to 193.6
+clk_adc    clk_d4 flops      4,024   289.0 to 348.1    210.3 to 266.1    167.9 to 225.0
+clk_adc    clk_d4 macros     19      319.2 to 379.0    231.6 to 284.7    184.0 to 233.7
+clk_cfg    clk_cfg flops     108     98.9 to 105.0     70.1 to 75.8      54.2 to 60.0
+clk_bt     clk_bt flops      82      138.1 to 157.9    97.8 to 117.8     75.9 to 96.2
+=========  ================  ======  ================  ================  ================
+
+In shift mode clk_adc reaches 5,284 flip-flops (280.1 to 348.1, 200.6 to 266.1
+and 156.8 to 225.0 ps) and the 19 macros as in func mode. The clock report
+fails at the slow corner in func mode. The clock pins of the two dec4 history
+macros (u_dec4.u_hist_even.u_ram at 379.0 ps and u_dec4.u_hist_odd.u_ram at
+377.9 ps) lie after the latest clk_d4 flip-flop (348.1 ps) and widen the
+clk_d4 domain with its macros to 90.0 ps, against the limit of 80 ps. Every
+other skew and insertion limit is met. ``make signoff-btrx40`` stops at this
+report, and the other own checks and the read-back were run after it in run 14.
+
+The table gives the derivative's other figures of run 14, read from its
+route log and its views.
+
+===========================================  ========================================================  =======
+Figure                                       btrx40, run 14                                            Section
+===========================================  ========================================================  =======
+signal wire and vias                         519,398 um and 1,131,884 vias, with 137,206 um on M2,     2.1
+                                             203,968 on M3, 115,186 on M4, 33,283 on M5, 28,182 on
+                                             M6, 1,572 on M7 and none above, no routing violation
+                                             and no antenna violation
+reference pins of the port budgets, func     ``u_mixer.g_rotate[5].y[5]$_SDFF_PP0_/CLK`` (clk_adc),    5.1
+                                             ``u_rstgen.cfg_count[0]$_DFFE_PN0N_/CLK`` (clk_cfg),
+                                             ``u_rstgen.bt_pending$_DFF_P_/CLK`` (clk_bt)
+reference pin of clk_adc, shift              ``u_lms.d_line[86]$_SDFFE_PP0P_/CLK``                     5.1
+port transitions at the slow corner          91.5 ps at clk_adc, 104.7 ps at clk_bt, 57.0 ps at        6.1
+                                             clk_cfg, 31 to 41 ps at the converter inputs
+reference arrival, late / early, func,       clk_adc 248.08 / 213.01, 184.06 / 157.70,                 6.2
+slow, typical and fast (ps)                  148.23 / 127.53. clk_bt 104.37 / 87.62, 80.81 / 67.85,
+                                             68.22 / 57.06. clk_cfg 76.57 / 63.92, 56.60 / 47.33,
+                                             45.56 / 38.29
+reference arrival of clk_adc, shift, slow    272.78 / 228.94 ps                                        6.2
+===========================================  ========================================================  =======
+
+The table gives the figures of the derivative's own checks and sign-off of
+run 14 that the block's sections give for the block.
+
+=========================================================  ======================================  =======
+Figure                                                     btrx40, run 14                          Section
+=========================================================  ======================================  =======
+minimum pulse width slack, func, slow                      +408.7 ps                               3.2
+distance of the port registers from their mean, slow       5.1 ps (clk_adc), 2.7 ps (clk_cfg),     3.4
+                                                           5.8 ps (clk_bt)
+scan chains as traced and shifted by ``make scan-shift``   six of 876 on clk_adc, 96 on clk_cfg,   7
+                                                           61 on clk_bt, all shift
+hold slack at the macro inputs at the fast corner          +17.34 ps at the worst of 1,028 timed   8.3
+                                                           inputs, both modes (estimate)
+SPEF annotation and GDS read-back                          116,674 of 116,674 nets annotated;      8.2
+                                                           GDS and abstract read back
+model read-back against the layout                         port groups within +2.9 ps; hold arcs   6.6
+                                                           of hop_channel[5] and [6] 5.8 to 8.2
+                                                           ps optimistic at every corner (fail)
+=========================================================  ======================================  =======
+
+Its floorplan-utilization check fails as well. The outline is fixed from the
+first synthesis of trial 13.1, and run 14's netlist fills 53.2% of the core,
+53.6% one grid step narrower, so a narrower outline would meet the 54% rule
+of the Block Specification, section 7.

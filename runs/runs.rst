@@ -81,13 +81,26 @@ r13  b7d0812  btrx40 trial      adc +22.5 (func      0              +2.4 ps     
               route: routed,                                        macro                       (estimate)
               GDS, views,                                           inputs
               SIGNOFF PASS                                          +22.8 ps
+r14  262e8c9  release 1.3,      btrx adc +16.5,      0              btrx +5.6   0         pass  btrx 488,082 um
+              both products     btrx40 adc +15.7                    ps, btrx40                  of wire, 59.65 mW;
+              from rtl/ with    (func SS)                           +5.2 ps                     btrx40 519,399 um,
+              kept hop                                              (shift                      65.01 mW
+              requests: GDS,                                        FF);                        (estimates)
+              views, SIGNOFF                                        macro
+              PASS; own checks                                      inputs
+              miss at one                                           +15.5 and
+              model port                                            +17.3 ps
+              (btrx), clk_d4
+              macro skew and
+              outline (btrx40)
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
 r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst,
-r09_closure.rst, r10_release.rst, r11_release.rst, r12_eco1.rst and
-r13_btrx40.rst (the 40-tap derivative). RTL freeze is
+r09_closure.rst, r10_release.rst, r11_release.rst, r12_eco1.rst,
+r13_btrx40.rst (the 40-tap derivative) and r14_release13.rst (both products
+with kept hop requests). RTL freeze is
 declared at commit e58d6f4, the RTL of runs 04 to 11, which run 12 patches
 with ECO 1. The WNS of runs 05 to 07 is from
 the extracted layout at the slow corner (flow/finish.tcl); the hold of runs
