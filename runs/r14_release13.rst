@@ -267,7 +267,10 @@ bench (retune.v, line 115, bit 6 of a kept channel stuck at 1).
 empty HOME. It ran beside both products' clock-tree repair on this machine
 (the machine of runs 01 to 12 had the same speed: global placement took 23:29
 here and 24:20 in run 12). Synthesis took 10:10 for the block and 11:04 for
-the derivative, and CI placement 2:24 and 2:37.
+the derivative, and CI placement 2:24 and 2:37. At 16d4af2, alone on the
+machine in a fresh clone with an empty HOME, it passed in 1,147 s (19.1 min),
+with synthesis at 11:25 and 12:20, so the 20-minute aim is met with little
+margin.
 
 9 Not done or not checked
 =========================

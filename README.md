@@ -113,7 +113,7 @@ break are not judged, as the sign-off command sets out.
 | Scan shift, 8 chains | every chain shifts | pass on the final netlist (4 x 861, 2 x 862, 96, 61 flops) | make scan-shift, run 14 | met |
 | Four-state outputs after reset | no X | pass | make xstate, run 14 | met |
 | Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (17 macros) and SPEF (110,160 of 110,160 nets) pass; every port group within +2.9 ps, but the hold arc of hop_channel[6] is 7.2 ps (SS) and 6.3 ps (TT) optimistic | make views-readback, run 14 | missed at one port |
-| CI time | 20 minutes | 16.8 minutes (1,007 s) in a fresh clone with an empty HOME, beside both products' flows | .ci/run at d765dd0 | met |
+| CI time | 20 minutes | 19.1 minutes (1,147 s) in a fresh clone with an empty HOME, alone on the machine; 16.8 minutes (1,007 s) at d765dd0 beside both products' flows | .ci/run at 16d4af2 | met |
 
 Figures of run 14 come from the layout built at commit 262e8c9. Sign-off's
 figures are from `signoff run signoff/btrx.toml --record` on that layout, and
@@ -158,7 +158,7 @@ runs/btrx40_layout.png.
 | Scan shift, 8 chains | every chain shifts | pass on the final netlist (6 x 876, 96, 61 flops) | make scan-shift, run 14 | met |
 | Four-state outputs after reset | no X | pass, 40 words exact | make PRODUCT=btrx40 xstate, run 14 | met |
 | Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (19 macros) and SPEF (116,674 of 116,674 nets) pass; every port group within +2.9 ps, but the hold arcs of hop_channel[5] and [6] are 5.8 to 8.2 ps optimistic at all three corners | make views-readback, run 14 | missed at two ports |
-| CI time | 20 minutes | 16.8 minutes with both products, beside both flows | .ci/run at d765dd0 | met |
+| CI time | 20 minutes | 19.1 minutes with both products | .ci/run at 16d4af2 | met |
 
 ## Open items
 
