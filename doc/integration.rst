@@ -286,14 +286,14 @@ rst_adc_n    4 clk_adc (3.76 ns)   clk_adc logic from E68, clk_d4       datapath
                                    clk_adc edge with rst_adc_n high     contents kept, hop strobes ignored, no words
                                                                         to the modem, clk_d4 register accesses ended
                                                                         with SLVERR
-rst_bt_n     4 clk_bt (31.25 ns)   16 clk_bt cycles after release       hop slots and FIFO read side reset, mdm_valid
-                                                                        low, FIFO emptied and outputs dropped by the
-                                                                        clk_d4 side until the read side has restarted,
+rst_bt_n     4 clk_bt (31.25 ns)   clk_bt logic from B21, with B1 the   hop slots and FIFO read side reset, mdm_valid
+                                   first clk_bt edge with rst_bt_n      low, FIFO emptied and outputs dropped by the
+                                   high                                 clk_d4 side until the read side has restarted,
                                                                         hop requests already seen by the clk_d4 side
                                                                         kept and issued when farrow's tag allows
-rst_cfg_n    4 clk_cfg (7.53 ns)   32 clk_cfg cycles after release      AXI slave idle, any access in flight abandoned
-                                                                        without a response, ready and valid outputs
-                                                                        low from the assertion on
+rst_cfg_n    4 clk_cfg (7.53 ns)   clk_cfg logic from C37, with C1 the  AXI slave idle, any access in flight abandoned
+                                   first clk_cfg edge with rst_cfg_n    without a response, ready and valid outputs
+                                   high                                 low from the assertion on
 ===========  ====================  ===================================  =================================================
 
 All three clocks must run while any reset is asserted. The resets may be
