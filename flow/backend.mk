@@ -100,22 +100,31 @@ $(VIEWS_DIR)/$(VIEW_NAME)_%.spef: $(SIGNED_ODB) flow/views.tcl constraints/func.
 	    VIEW_SDC=constraints/func.sdc
 $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v: $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef
 
-# Timing models, one session a corner and mode. scripts/model_views.py
-# writes the late model and the early one from the tool's.
+# Timing models, one session a corner and mode for the tool's model and one
+# for the port timing as signed off. scripts/model_views.py writes the late
+# model and the early one from them, with the corner's Liberty files, which
+# hold the SDC's driving cell.
 MODEL_DEPENDS = $(SIGNED_ODB) flow/views.tcl scripts/model_measure.tcl scripts/model_views.py
+MODEL_LIBS    = "$$($(ORFS) print-$$(echo $(1) | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')"
 define model_rules
 $(VIEWS_DIR)/$(VIEW_NAME)_$(1).lib: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).spef constraints/func.sdc $(MODEL_DEPENDS)
 	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_func_$(1) VIEW_KIND=model VIEW_CORNER=$(1) \
 	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
-	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).tool.lib $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).derated.txt \
-	    $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).nominal.txt --name $(VIEW_NAME)_$(1) --late $$@ --early $$(VIEWS_DIR)/$(VIEW_NAME)_$(1)_early.lib
+	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_func_driven_$(1) VIEW_KIND=driven VIEW_CORNER=$(1) \
+	    VIEW_MODE=func VIEW_SDC=constraints/func.sdc
+	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).tool.lib $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).driven.txt \
+	    $$(VIEWS_DIR)/work/$(VIEW_NAME)_$(1).nominal.txt --sdc constraints/func.sdc --libs $$(call MODEL_LIBS,$(1)) \
+	    --name $(VIEW_NAME)_$(1) --late $$@ --early $$(VIEWS_DIR)/$(VIEW_NAME)_$(1)_early.lib
 $(VIEWS_DIR)/$(VIEW_NAME)_$(1)_early.lib: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).lib
 
 $(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1).lib: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).spef constraints/shift.sdc $(MODEL_DEPENDS) $$(ICG_VIEWS)
 	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift_$(1) VIEW_KIND=model VIEW_CORNER=$(1) \
 	    VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc VIEW_ICG_DIR=$$(abspath $$(ICG_VIEWS_DIR))
-	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).tool.lib $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).derated.txt \
-	    $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).nominal.txt --name $(VIEW_NAME)_shift_$(1) --late $$@ --early $$(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1)_early.lib
+	$$(FLOW_TIME) $$(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift_driven_$(1) VIEW_KIND=driven VIEW_CORNER=$(1) \
+	    VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc VIEW_ICG_DIR=$$(abspath $$(ICG_VIEWS_DIR))
+	$$(PYTHON) scripts/model_views.py $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).tool.lib $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).driven.txt \
+	    $$(VIEWS_DIR)/work/$(VIEW_NAME)_shift_$(1).nominal.txt --sdc constraints/shift.sdc --libs $$(call MODEL_LIBS,$(1)) \
+	    --name $(VIEW_NAME)_shift_$(1) --late $$@ --early $$(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1)_early.lib
 $(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1)_early.lib: $(VIEWS_DIR)/$(VIEW_NAME)_shift_$(1).lib
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rules,$(corner))))

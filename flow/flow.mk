@@ -23,7 +23,7 @@ ORFS_REPORTS   = $(FLOW_BUILD)/reports/asap7/btrx/base
 FLOW_TIME      = env time -f '$@: %E elapsed, %M KB peak'
 
 FLOW_SDC       = constraints/flow.sdc constraints/func.sdc
-FLOW_RTL       = $(wildcard rtl/*.v) $(DESIGN_JSON)
+FLOW_RTL       = $(wildcard rtl/*.v) $(FLOW_BUILD)/synth_inputs.json
 FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG)) flow/macro_hold.sdc
 
 # ------------------------------------------------------------------------------
@@ -33,6 +33,18 @@ FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG
 # rebuilt every time, since a change of LEF list alone would not remake it.
 # ORFS takes ABC's clock from a file that only the SDC remakes, so a newer
 # config.mk removes it too.
+# Synthesis reads the design file's top, files and defines, and not its bench
+# settings. They are copied to a file that is rewritten only when they
+# change, so that a new bench run does not redo the layout.
+$(FLOW_BUILD)/synth_inputs.json: FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) -c "import json, sys; d = json.load(open('$(DESIGN_JSON)')); \
+	  json.dump({key: d.get(key) for key in ('top', 'files', 'inc', 'defines')}, sys.stdout, indent=1, sort_keys=True)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: synthesis inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 $(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG))
 	rm -f $(ORFS_RESULTS)/1_synth.odb
 	for config in $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG)); do \

@@ -4,8 +4,9 @@
 # One session per corner and per kind of view: with several corners loaded,
 # the fast model took the slow clock-to-output. VIEW_KIND is "parasitics"
 # (SPEF and port transitions of VIEW_CORNER, and at the slow corner the
-# abstract and netlist), "model" (timing model of VIEW_MODE at VIEW_CORNER)
-# or "constraints" (the mode's SDC as read, for the integrator).
+# abstract and netlist), "model" (timing model of VIEW_MODE at VIEW_CORNER),
+# "driven" (the model's port timing as the block is signed off) or
+# "constraints" (the mode's SDC as read, for the integrator).
 set kind   $::env(VIEW_KIND)
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
@@ -127,6 +128,46 @@ if {$kind eq "constraints"} {
 }
 
 # ------------------------------------------------------------------------------
+# Port timing as signed off
+# ------------------------------------------------------------------------------
+# The mode's SDC as it stands, with the derates and the specification's
+# driving cell at every input. The figures count from each driver's input,
+# and scripts/model_views.py takes off the delay that a top computes for the
+# same driver into the model's pin capacitance. A port net's wire then counts
+# as in the block: at hop_channel[6] of run 14, whose port net runs 13 fF to
+# a repeater, the driver's delay into the wire was 9 ps more than into the
+# same capacitance lumped, and the model written from the port transitions
+# alone read 7 ps optimistic for hold there.
+set name [expr {$mode eq "func" ? "${prefix}_$corner" : "${prefix}_${mode}_$corner"}]
+source [file join [file dirname [info script]] .. scripts model_measure.tcl]
+if {$kind eq "driven"} {
+  # The port load stays on the inputs, where the drivers see it, and is
+  # taken off the outputs, whose arcs the model gives over their load.
+  set file [open $::env(VIEW_SDC)]
+  set text [read $file]
+  close $file
+  if {[regsub -all -line {^(\s*set_load\s+\S+\s+)\[get_ports \*\]\s*$} $text {\1[all_inputs]} text] != 1} {
+    puts "Error: $::env(VIEW_SDC) must hold one set_load line on every port"
+    exit 1
+  }
+  set sdc $work/${mode}_driven_$corner.sdc
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach clock [model_measure::port_clocks] {
+    if {[lindex [[get_clocks $clock] waveform] 0] != 0} {
+      puts "Error: $clock does not rise at 0, which the driven measurement counts from"
+      exit 1
+    }
+  }
+  model_measure::measure $work/$name.driven.txt
+  puts "Model: port timing of $name as signed off written to $work"
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
 # The port driver is replaced by its transition at each port, since
@@ -149,15 +190,12 @@ close $file
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-set name [expr {$mode eq "func" ? "${prefix}_$corner" : "${prefix}_${mode}_$corner"}]
 write_timing_model -library_name $name -cell_name btrx $work/$name.tool.lib
 
 # write_timing_model sets the derates aside, so its arcs are nominal. The
-# same figures are taken here with the block's derates and again without
-# them, and scripts/model_views.py writes the late and early models from
-# the first after checking the second against the tool's arcs.
-source [file join [file dirname [info script]] .. scripts model_measure.tcl]
-model_measure::measure $work/$name.derated.txt
+# same figures are taken here without them, and scripts/model_views.py
+# checks them against the tool's arcs before it writes the late and early
+# models from the driven session's figures.
 unset_timing_derate
 model_measure::measure $work/$name.nominal.txt
 puts "Model: $name written with its measurements in $work"

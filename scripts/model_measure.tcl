@@ -1,9 +1,11 @@
 # ==============================================================================
 # model_measure.tcl : port timing of the block for its timing model
 # ==============================================================================
-# Sourced by flow/views.tcl after write_timing_model. Each proc mirrors what
-# write_timing_model measures, so that the same figures can be taken with the
-# block's derates in force and compared with the tool's own arcs without them.
+# Sourced by flow/views.tcl. Each proc mirrors what write_timing_model
+# measures. Taken without derates at the tool's port transitions, the figures
+# are compared with the tool's own arcs. Taken as the block is signed off,
+# with the derates and the specification's driving cell at every input, they
+# are what scripts/model_views.py writes the models from.
 
 namespace eval model_measure {
   variable large 100000
@@ -30,7 +32,9 @@ namespace eval model_measure {
   # write_timing_model: the data delay from the port less the capture clock's
   # latency, plus the check, as the largest over every endpoint. Paths to an
   # output are the combinational arcs, which the tool times without the
-  # output's constraint.
+  # output's constraint. A path's first point is the port's budget, before
+  # its driving cell, so that the data delay holds the driver's delay where
+  # the port has one, as the capture clock's latency holds the clock port's.
   proc input_checks {out port clocks outputs} {
     variable large
     set name [get_full_name $port]
