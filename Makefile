@@ -138,7 +138,7 @@ signoff:
 signoff-btrx40:
 	$(MAKE) --no-print-directory PRODUCT=btrx40 signoff-product
 
-signoff-product: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds views units checks checks-bad \
+signoff-product: $(SIGNED_ODB) $(SIGNED_GDS) views units checks checks-bad \
                  views-readback views-readback-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff_full
 

@@ -70,10 +70,20 @@ finish: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds
 # ------------------------------------------------------------------------------
 # Hand-off layout
 # ------------------------------------------------------------------------------
+# The block's is the finished layout. The derivative's is ECO 2's, which
+# resizes two macro clock buffers on its finished layout (eco/eco2.mk).
+ifeq ($(PRODUCT),btrx40)
+include eco/eco2.mk
+SIGNED_ODB     = $(ECO2_DIR)/eco.odb
+SIGNED_GDS     = $(ECO2_DIR)/eco.gds
+SIGNED_DEF     = $(ECO2_DIR)/eco.def
+SIGNED_NETLIST = $(ECO2_DIR)/eco.v
+else
 SIGNED_ODB     = $(FINAL_DIR)/final.odb
 SIGNED_GDS     = $(FINAL_DIR)/final.gds
 SIGNED_DEF     = $(FINAL_DIR)/final.def
 SIGNED_NETLIST = $(FINAL_DIR)/final.v
+endif
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -176,8 +186,13 @@ check-slvt: $(SIGNED_ODB)
 check-hold-buffers: $(SIGNED_ODB)
 	CHECK_ODB=$< $(OWN_CHECK) scripts/count_hold_buffers.tcl
 
+# The derivative's outline is sized from its first synthesis and then held
+# fixed (Block Specification, section 7): its cell and macro areas in um2.
+UTILIZATION_SIZED = $(if $(filter btrx40,$(PRODUCT)),13988.8 3033.6)
+
 check-utilization: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb
-	CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=$(FLOW_SETTINGS) $(OWN_CHECK) scripts/check_utilization.tcl
+	CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=$(FLOW_SETTINGS) CHECK_SIZED_AREAS="$(UTILIZATION_SIZED)" \
+	    $(OWN_CHECK) scripts/check_utilization.tcl
 
 .PHONY: own-checks
 own-checks: clock-report check-slvt check-hold-buffers check-utilization
@@ -222,6 +237,9 @@ own-checks-bad: $(SIGNED_ODB) $(FLOW_BUILD)/synth.odb $(VIEWS_DIR)/$(VIEW_NAME)_
 	grep -q '^FAIL utilization: the flow plans 40%' $(BAD_LOG)
 	! CHECK_ODB=$< CHECK_SYNTH_ODB=$< CHECK_CONFIG=$(FLOW_SETTINGS) $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
 	grep -q '^FAIL floorplan utilization .*: over the target' $(BAD_LOG)
+	! CHECK_ODB=$< CHECK_SYNTH_ODB=$(FLOW_BUILD)/synth.odb CHECK_CONFIG=$(FLOW_SETTINGS) CHECK_SIZED_AREAS="12000 2000" \
+	    $(OWN_CHECK) scripts/check_utilization.tcl > $(BAD_LOG) 2>&1
+	grep -q '^FAIL floorplan utilization .*(sized from cells 12000.0 + macros 2000.0 .*: a narrower outline meets the target' $(BAD_LOG)
 	! $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_bad CLOCK_CORNER=slow CLOCK_MODE=func \
 	    CLOCK_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_slow.spef CLOCK_SDC=tests/cases/bad_clocks.sdc > $(BAD_LOG) 2>&1
 	grep -q '^FAIL slow func clk_adc: insertion' $(BAD_LOG)

@@ -1,8 +1,12 @@
 # ==============================================================================
 # check_utilization.tcl : utilization of the L-shaped core
 # ==============================================================================
-# Environment: CHECK_ODB (final layout), CHECK_SYNTH_ODB (the netlist that the
-# floorplan was sized from) and CHECK_CONFIG (flow settings).
+# Environment: CHECK_ODB (final layout), CHECK_SYNTH_ODB (the synthesized
+# netlist of the layout), CHECK_CONFIG (flow settings) and, for a product
+# whose outline is held fixed, CHECK_SIZED_AREAS: the cell and macro areas in
+# um2 that the outline was sized from (Block Specification, section 7). The
+# outline is then checked against those areas, and the netlist of the layout
+# must fit it at the target too.
 
 foreach name {CHECK_ODB CHECK_SYNTH_ODB CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -93,10 +97,27 @@ foreach inst [[[$synthesis getChip] getBlock] getInsts] {
     set cells [expr {$cells + [area_of $master $dbu]}]
   }
 }
+set netlist [format "cells %.0f + macros %.0f" $cells $macros]
+if {[info exists ::env(CHECK_SIZED_AREAS)] && $::env(CHECK_SIZED_AREAS) ne ""} {
+  if {[llength $::env(CHECK_SIZED_AREAS)] != 2 || ![string is double -strict [lindex $::env(CHECK_SIZED_AREAS) 0]] \
+        || ![string is double -strict [lindex $::env(CHECK_SIZED_AREAS) 1]]} {
+    puts "FAIL utilization: CHECK_SIZED_AREAS is '$::env(CHECK_SIZED_AREAS)', not a cell and a macro area"
+    exit 1
+  }
+  set present [expr {100.0 * ($cells + $macros) / $core}]
+  set text [format "present netlist at %.1f%% of the held outline (%s of %.0f um2), target %s%%" $present $netlist $core $target]
+  if {$present > $target} {
+    puts "FAIL $text: over the target"
+    exit 1
+  }
+  puts "PASS $text"
+  lassign $::env(CHECK_SIZED_AREAS) cells macros
+  set netlist [format "sized from cells %.1f + macros %.1f" $cells $macros]
+}
 set planned [expr {100.0 * ($cells + $macros) / $core}]
 set tighter [expr {100.0 * ($cells + $macros) / $narrower}]
-set text [format "floorplan utilization %.1f%% of the L-shaped core at W %.2f um (cells %.0f + macros %.0f of %.0f um2), %.1f%% one grid step narrower, target %s%%" \
-  $planned $width $cells $macros $core $tighter $target]
+set text [format "floorplan utilization %.1f%% of the L-shaped core at W %.2f um (%s of %.0f um2), %.1f%% one grid step narrower, target %s%%" \
+  $planned $width $netlist $core $tighter $target]
 if {$planned > $target} {
   puts "FAIL $text: over the target"
   exit 1

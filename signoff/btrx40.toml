@@ -9,8 +9,16 @@ patience = 4
 
 [files]
 synth = "build/btrx40/flow/results/synth.v"
-odb   = "build/btrx40/flow/results/final.odb"
-gds   = "build/btrx40/flow/results/final.gds"
+odb   = "build/btrx40/eco2/eco.odb"
+gds   = "build/btrx40/eco2/eco.gds"
+
+# ECO 2 (eco/eco2.tcl) resizes the clock buffers of the two dec4 history
+# macros on the finished layout. The two buffers move by their added width.
+[frozen]
+start  = "build/btrx40/flow/results/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+except = ["clkbuf_macro_105818", "clkbuf_macro_115819"]
+reason = "ECO 2 resizes the two dec4 history macros' clock buffers from BUFx8 to BUFx12f, which legalization moves by their added 0.324 um; nothing else of the finished layout changes"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -119,3 +127,25 @@ reason = "read data and response are held from the acknowledge toggle until the 
 [[goal]]
 figure = "die_area_um2"
 max    = 42840
+
+# ECO 2 resizes two cells and adds, removes or otherwise moves none. It
+# routes their four nets again; the router reworks a few neighbours.
+[[goal]]
+figure = "cells_resized"
+max    = 2
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
