@@ -14,7 +14,7 @@ btrx,synth_cells,110070
 btrx,timed_endpoints,23495
 btrx,wire_length_um,488082
 btrx40,bench_d4_cycles_per_output,33.1811
-btrx40,cell_area_um2,14383.4
+btrx40,cell_area_um2,14383.6
 btrx40,core_area_um2,42357.8
 btrx40,die_area_um2,42830.8
 btrx40,excepted_endpoints,1379
@@ -22,11 +22,11 @@ btrx40,exceptions,38
 btrx40,hold_slack_ns,0.005249
 btrx40,max_delays_ns,31.4007
 btrx40,period_ns,0.941176
-btrx40,power_mw,65.0127
+btrx40,power_mw,65.0143
 btrx40,setup_slack_ns,0.015687
 btrx40,synth_cells,116497
 btrx40,timed_endpoints,24021
-btrx40,wire_length_um,519399
+btrx40,wire_length_um,519397
 btrx_eco1,bench_d4_cycles_per_output,33.1811
 btrx_eco1,cell_area_um2,13632.1
 btrx_eco1,core_area_um2,39576
