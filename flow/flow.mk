@@ -29,22 +29,23 @@ FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
+# Synthesis reads the design file's top, files, include folders and defines,
+# and not its bench settings. They are copied to a file that is rewritten
+# only when they change, so that a new bench run does not redo the layout.
+# The copy is made while make reads this file, not as a job of its own,
+# which under make -j waited for a free slot and held synthesis back.
+SYNTH_INPUTS_WRITE := $(shell mkdir -p $(FLOW_BUILD) && $(PYTHON) -c "import json, sys; d = json.load(open('$(DESIGN_JSON)')); \
+  json.dump({key: d.get(key) for key in ('top', 'files', 'inc', 'defines')}, sys.stdout, indent=1, sort_keys=True)" \
+  > $(FLOW_BUILD)/synth_inputs.json.new && { cmp -s $(FLOW_BUILD)/synth_inputs.json.new $(FLOW_BUILD)/synth_inputs.json \
+  && rm $(FLOW_BUILD)/synth_inputs.json.new || mv $(FLOW_BUILD)/synth_inputs.json.new $(FLOW_BUILD)/synth_inputs.json; } || echo failed)
+ifneq ($(SYNTH_INPUTS_WRITE),)
+$(error the synthesis inputs of $(DESIGN_JSON) could not be written to $(FLOW_BUILD)/synth_inputs.json)
+endif
+
 # ORFS keeps yosys's netlist while the RTL is unchanged, but its database is
 # rebuilt every time, since a change of LEF list alone would not remake it.
 # ORFS takes ABC's clock from a file that only the SDC remakes, so a newer
 # config.mk removes it too.
-# Synthesis reads the design file's top, files and defines, and not its bench
-# settings. They are copied to a file that is rewritten only when they
-# change, so that a new bench run does not redo the layout.
-$(FLOW_BUILD)/synth_inputs.json: FORCE
-	@mkdir -p $(dir $@)
-	@$(PYTHON) -c "import json, sys; d = json.load(open('$(DESIGN_JSON)')); \
-	  json.dump({key: d.get(key) for key in ('top', 'files', 'inc', 'defines')}, sys.stdout, indent=1, sort_keys=True)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: synthesis inputs changed"; fi
-
-.PHONY: FORCE
-FORCE:
-
 $(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG))
 	rm -f $(ORFS_RESULTS)/1_synth.odb
 	for config in $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG)); do \
