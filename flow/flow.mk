@@ -33,11 +33,9 @@ FLOW_COMMON    = flow/open.tcl $(FLOW_SDC) $(sort $(FLOW_SETTINGS) $(FLOW_CONFIG
 # and not its bench settings. They are copied to a file that is rewritten
 # only when they change, so that a new bench run does not redo the layout.
 # The copy is made while make reads this file, not as a job of its own,
-# which under make -j waited for a free slot and held synthesis back.
-SYNTH_INPUTS_WRITE := $(shell mkdir -p $(FLOW_BUILD) && $(PYTHON) -c "import json, sys; d = json.load(open('$(DESIGN_JSON)')); \
-  json.dump({key: d.get(key) for key in ('top', 'files', 'inc', 'defines')}, sys.stdout, indent=1, sort_keys=True)" \
-  > $(FLOW_BUILD)/synth_inputs.json.new && { cmp -s $(FLOW_BUILD)/synth_inputs.json.new $(FLOW_BUILD)/synth_inputs.json \
-  && rm $(FLOW_BUILD)/synth_inputs.json.new || mv $(FLOW_BUILD)/synth_inputs.json.new $(FLOW_BUILD)/synth_inputs.json; } || echo failed)
+# which under make -j waited for a free slot and held synthesis back, and
+# recursive makes may make it at the same time (scripts/synth_inputs.py).
+SYNTH_INPUTS_WRITE := $(shell $(PYTHON) scripts/synth_inputs.py $(DESIGN_JSON) $(FLOW_BUILD)/synth_inputs.json || echo failed)
 ifneq ($(SYNTH_INPUTS_WRITE),)
 $(error the synthesis inputs of $(DESIGN_JSON) could not be written to $(FLOW_BUILD)/synth_inputs.json)
 endif
