@@ -93,14 +93,24 @@ r14  262e8c9  release 1.3,      btrx adc +16.5,      0              btrx +5.6   
               (btrx), clk_d4
               macro skew and
               outline (btrx40)
+r15  9f39119  release 1.3       btrx adc +16.5,      0              btrx +5.6   0         pass  btrx40 519,397 um
+              closure: views    btrx40 adc +15.7                    ps, btrx40                  of wire, 65.01 mW
+              of both products  (func SS),                          +5.2 ps                     (estimate); ECO 2
+              from the signed-  unchanged                           (shift                      resized 2 buffers,
+              off port timing,                                      FF),                        rerouted 17 nets
+              ECO 2 on the                                          unchanged
+              derivative; make
+              signoff and make
+              signoff-btrx40
+              pass every step
 ===  =======  ================  ===================  =============  ==========  ========  ====  ====================
 
 The records are r01_first_synthesis.rst, r02_first_placement.rst,
 r03_clock_tree_trial.rst, r04_placement_closed.rst, r05_first_full_pass.rst,
 r06_closing_run.rst, r07_clean_rebuild.rst, r08_views_readback.rst,
 r09_closure.rst, r10_release.rst, r11_release.rst, r12_eco1.rst,
-r13_btrx40.rst (the 40-tap derivative) and r14_release13.rst (both products
-with kept hop requests). RTL freeze is
+r13_btrx40.rst (the 40-tap derivative), r14_release13.rst (both products
+with kept hop requests) and r15_closure.rst (release 1.3 closure). RTL freeze is
 declared at commit e58d6f4, the RTL of runs 04 to 11, which run 12 patches
 with ECO 1. The WNS of runs 05 to 07 is from
 the extracted layout at the slow corner (flow/finish.tcl); the hold of runs

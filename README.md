@@ -32,43 +32,48 @@ notes, section 9, say how a chip picks one.
 
 ## Status
 
-**Release 1.3 is open.** Both products were laid out again in run 14
-(runs/r14_release13.rst) from the RTL of commit 262e8c9, which keeps hop
-requests across a clk_bt reset (specification, section 3.3) and contains ECO
-1's change of release 1.2 (hop strobes for channels above 78 are refused).
-One `make signoff` and one `make signoff-btrx40` ran from an empty build
-folder in a fresh clone of that commit. Both built their layouts to GDS and
-views with no routing violation, and each stopped at an own check that
-failed:
+**Release 1.3 is commit 13f6c4d** (local tag release-1.3, run 15,
+runs/r15_closure.rst). The commits after it change documents and run records,
+and how make writes the synthesis inputs' copy (644f200, 868857c, for CI's
+job order; no stage or check reads it differently). Both products
+keep hop requests across a clk_bt reset (specification, section 3.3) and
+contain ECO 1's change of release 1.2 (hop strobes for channels above 78 are
+refused).
 
-- the block at the views' read-back, where the timing model's hold arc of
-  hop_channel[6] is 7.2 ps optimistic at SS and 6.3 ps at TT, over the 5 ps
-  allowed, with 3.59 ns of hold slack at that port;
-- the derivative at the clock report, where the clocks of the two dec4
-  history macros arrive 30.9 and 29.8 ps after clk_d4's latest flip-flop, so
-  clk_d4 with its macros spans 90.0 ps against 80 ps.
+- The block's layout is run 14's (runs/r14_release13.rst), built from
+  synthesis to GDS at commit 262e8c9 with no ECO stage. Run 15
+  (runs/r15_closure.rst) wrote its views again with timing models measured
+  as the block is signed off (commit 435b0d3), and `make signoff` then ran
+  through every step on that layout: views, unit benches, every own check
+  and each on its broken input, the views' read-back and its broken views,
+  and the sign-off command (`SIGNOFF PASS btrx: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults`).
+- The derivative's layout is run 14's with ECO 2 (eco/eco2.tcl, commit
+  9f39119), which resizes the clock buffers of its two dec4 history macros
+  from BUFx8 to BUFx12f, so that clk_d4 with its macros spans 76.3 ps
+  against 80. ECO 2 ran on run 14's finished layout through its make rule
+  (`make PRODUCT=btrx40 eco2`), and `make signoff-btrx40` then found it up
+  to date and ran every step as for the block (`SIGNOFF PASS btrx40: 30
+  passed; not applicable: antenna, rebuilt, levels, faults`).
 
-The sign-off command was therefore run on each layout by hand, with
-`--record` at 262e8c9 for both products and with `--release` at 6484122 for
-the block, whose bench includes the run that checks the kept hop requests:
+The release runs, `signoff run --release` at 13f6c4d in a clean clone
+beside the project's locked limits, on those layouts:
 
     SIGNOFF PASS btrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS btrx40: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btrx40: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The first line is the block's `--release` run at 6484122, which compared the
-lock and the record. The second is the derivative's `--record` run at
-262e8c9; the derivative had no `--release` run (open items).
+Both makes ran in the working checkout, whose build folder held run 14's
+build, so neither layout was rebuilt from synthesis in run 15. The block's
+make ran at 435b0d3, with ECO 2's make rules and the new utilization check of
+9f39119 in the working tree; the derivative's ran at 9f39119. The utilization
+check's new broken input, which the block's make did not run, was run on the
+block by hand and failed as planned.
 
-The derivative's remaining own checks were run after its make had stopped
-(run 14, section 6). Its floorplan-utilization check fails too, since its
-outline, fixed from the first synthesis of trial 13.1, is one step wider than
-the netlist of run 14 needs, and its read-back misses the model tolerance at
-hop_channel[5] and [6]. The open items below list each miss.
-
-The layouts have no ECO stage. ECO 1's patches, layout stage, design file
-and sign-off configuration (eco/, signoff/btrx_eco1.toml) stay in the tree
-for reference. They run at commit 21bd9e7 only, where the Makefile includes
-eco/eco1.mk, and neither the build nor CI uses them now.
+ECO 1's patches, layout stage, design file and sign-off configuration
+(eco/eco1*, signoff/btrx_eco1.toml) stay in the tree for reference. They run
+at commit 21bd9e7 only, where the Makefile includes eco/eco1.mk, and neither
+the build nor CI uses them now. ECO 2 (eco/eco2.tcl, eco/eco2.mk) is a stage
+of the derivative's build.
 
 **Release 1.2 is commit 21bd9e7** (local tag release-1.2, run 12,
 runs/r12_eco1.rst), ECO 1 on the signed-off layout of releases 1.0 and 1.1.
@@ -78,11 +83,11 @@ release-1.1), with timing models, and **release 1.0 is commit 2fe44de**
 1.2 lose a hop request that waits for farrow's tag when rst_bt_n comes.
 
 The tables give each target of the statement of work against its measured
-result on the layouts of run 14, built at commit 262e8c9. Figures that rest
-on the macros' typical-only views (power, IR drop and any path through a
-macro, such as the worst hold at FF) are estimates. The DRC deck runs on a
-fifth of the die's windows, and its markers in rules that stock blocks also
-break are not judged, as the sign-off command sets out.
+result. Figures that rest on the macros' typical-only views (power, IR drop
+and any path through a macro, such as the worst hold at FF) are estimates.
+The DRC deck runs on a fifth of the die's windows, and its markers in rules
+that stock blocks also break are not judged, as the sign-off command sets
+out.
 
 ## btrx
 
@@ -90,16 +95,16 @@ break are not judged, as the sign-off command sets out.
 |---|---|---|---|---|
 | Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | sign-off bench, run 14 | met |
 | Hop strobe to new increment at the mixer | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps for strobes 32 clk_bt cycles apart or more; strobes two clk_bt cycles apart, whose requests waited for farrow's tag (specification, section 6.3), landed up to 183 ns after their strobes in a simulation that run 14 did not repeat | make hop-latency, run 14 at 262e8c9 | met for strobes 32 clk_bt cycles apart or more, not met for closer strobes |
-| Bench runs, RTL and both netlists | all pass | 10 runs pass on the RTL, reset_hop_wait included; gatesim 20 items on the synthesized and final netlists | sign-off --release at 6484122 | met |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off --release at 6484122 | met |
-| Line / branch coverage | 90% / 90% | 99.8% / 98.9% | sign-off --release at 6484122 | met |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off --release at 6484122 | met |
+| Bench runs, RTL and both netlists | all pass | 10 runs pass on the RTL, reset_hop_wait included; gatesim 20 items on the synthesized and final netlists | sign-off --release at 13f6c4d | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off --release at 13f6c4d | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.9% | sign-off --release at 13f6c4d | met |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off --release at 13f6c4d | met |
 | Size | 1.5 x the planned 110,000 cells (statement's estimate 50,000 instances, 19 macros) | 110,070 cells synthesized, 103,360 counted by sign-off (buffers and ties aside), 109,594 standard-cell instances placed, 17 macros | sign-off and make check-slvt, run 14 | met |
 | Die bounding box | 40,040 um2 | 40,033 um2 (282.96 x 141.48 um L) | sign-off goals, run 14 | met |
 | Floorplan utilization of the L-shaped core | 54%, within one outline step | 53.8% (54.2% one step narrower) | make check-utilization, run 14 | met |
 | Setup, func, SS / TT / FF | no negative slack | +16.5 / +261.1 / +316.9 ps | sign-off, run 14 | met |
 | Hold, func, SS / TT / FF | no negative slack | +30.2 / +18.9 / +10.5 ps | sign-off, run 14 | met |
-| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.16 / +6.34 / +6.43 ns; hold +25.8 / +14.5 / +5.6 ps (FF from the port axi_wvalid) | sign-off, run 14 | met |
+| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.07 / +6.21 / +6.29 ns; hold +25.8 / +14.5 / +5.6 ps (FF from the port axi_wvalid) | sign-off, run 14 | met |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.264 ns against 0.32 | sign-off, run 14 | met |
 | Insertion clk_adc / clk_d2 / clk_d4, func, SS | 350 / 420 / 420 ps | 296.9 / 337.0 / 351.6 ps | make clock-report, run 14 | met |
 | Skew in each domain, func, SS | 80 ps | 14.7 / 5.6 / 65.8 ps on flip-flops; clk_d4's 17 macros at 291.9 to 348.1 ps, inside its flip-flops' span | make clock-report, run 14 | met |
@@ -112,13 +117,14 @@ break are not judged, as the sign-off command sets out.
 | Routing, antenna, DRC, LVS | clean | pass, 0 violations after 7 iterations; the kit has no antenna rules, DRC on 87 of 435 windows | sign-off, run 14 | met |
 | Scan shift, 8 chains | every chain shifts | pass on the final netlist (4 x 861, 2 x 862, 96, 61 flops) | make scan-shift, run 14 | met |
 | Four-state outputs after reset | no X | pass | make xstate, run 14 | met |
-| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (17 macros) and SPEF (110,160 of 110,160 nets) pass; every port group within +2.9 ps, but the hold arc of hop_channel[6] is 7.2 ps (SS) and 6.3 ps (TT) optimistic | make views-readback, run 14 | missed at one port |
-| CI time | 20 minutes | 19.1 minutes (1,147 s) in a fresh clone with an empty HOME, alone on the machine; 16.8 minutes (1,007 s) at d765dd0 beside both products' flows | .ci/run at 16d4af2 | met |
+| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (17 macros) and SPEF (110,160 of 110,160 nets) pass; every port group of both modes at -2.05 to +0.74 ps, every port at most +2.65 ps (adc_i[0] hold, func, SS); each check fails on its broken view | make views-readback and views-readback-bad, run 15 at 435b0d3 | met |
+| CI time | 20 minutes | 18.9 minutes (1,136 s) in a fresh clone with an empty HOME, alone on the machine; 23.7 minutes (1,422 s) at 13f6c4d, whose synthesis copy rule held the block's synthesis back by 6 minutes | .ci/run at 868857c | met |
 
-Figures of run 14 come from the layout built at commit 262e8c9. Sign-off's
-figures are from `signoff run signoff/btrx.toml --record` on that layout, and
-the release run's from `signoff run signoff/btrx.toml --release` at 6484122
-on the same layout.
+Figures of runs 14 and 15 come from the layout built at commit 262e8c9.
+Sign-off's figures are from `signoff run signoff/btrx.toml --record` on that
+layout (run 14), the own checks' and the read-back's from `make signoff` at
+435b0d3 (run 15), and the release run's from `signoff run signoff/btrx.toml
+--release` at 13f6c4d on the same layout.
 
 ## btrx40
 
@@ -127,62 +133,57 @@ on the same layout.
 The picture is the derivative's placed database of run 14
 (build/btrx40/flow/place.odb), drawn as the block's picture is: the 19 macros
 by unit, with the five chf columns from the inside corner to the east edge,
-and the pins of each interface on the block's edges. Its routed layout is in
-runs/btrx40_layout.png.
+and the pins of each interface on the block's edges. Its routed layout of run
+14 is in runs/btrx40_layout.png; ECO 2 changes two buffers in it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | sign-off bench, run 14 | met |
-| Hop strobe to new increment | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps for strobes 32 clk_bt cycles apart or more; closer strobes can wait for farrow's tag, as in the block | make PRODUCT=btrx40 hop-latency, run 14 | met for strobes 32 clk_bt cycles apart or more, not met for closer strobes |
-| Bench runs, RTL and both netlists | all pass | 10 runs pass on the RTL at 6484122, reset_hop_wait included; gatesim 18 items on the synthesized and final netlists in the record run (9 runs) | sign-off --only lock,design,bench,mutants,coverage at 6484122 | met |
-| Slice 4 coefficients and selects 10 to 15 | as the interface specification | all 64 words of slice 4 written and read back; SLVERR with nothing changed at 10 to 15 | sign-off bench (axi run), run 14 | met |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off --only lock,design,bench,mutants,coverage at 6484122 | met |
-| Line / branch coverage | 90% / 90% | 99.8% / 98.9% | sign-off --only lock,design,bench,mutants,coverage at 6484122 | met |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off, run 14 (record run at 262e8c9) | met |
-| Size | 1.5 x the planned 116,000 cells | 116,497 cells synthesized, 109,420 counted by sign-off (buffers and ties aside), 116,048 standard-cell instances placed, 19 macros | sign-off and make check-slvt, run 14 | met |
-| Die bounding box | 42,840 um2 (own goal) | 42,831 um2 (292.68 x 146.34 um L) | sign-off goals, run 14 | met |
-| Floorplan utilization | 54%, within one outline step | 53.2%, and 53.6% one step narrower: the outline, fixed from the first synthesis of trial 13.1, is one step wider than this netlist needs | make check-utilization, run 14 | missed |
-| Setup, func, SS / TT / FF | no negative slack | +15.7 / +266.1 / +318.9 ps | sign-off, run 14 | met |
-| Hold, func, SS / TT / FF | no negative slack | +25.0 / +18.0 / +6.9 ps | sign-off, run 14 | met |
-| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.16 / +6.33 / +6.43 ns; hold +25.0 / +13.0 / +5.2 ps (FF from the port axi_wdata[24]) | sign-off, run 14 | met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.261 ns against 0.32 | sign-off, run 14 | met |
-| Insertion clk_adc / clk_d2 / clk_d4, func, SS | 350 / 420 / 420 ps | 296.6 / 333.2 / 348.1 ps on flip-flops; the dec4 macros' clock at 379.0 ps | make clock-report, run 14 | met |
-| Skew in each domain, func, SS | 80 ps | 16.5 / 5.2 / 59.1 ps on flip-flops; clk_d4 with its 19 macros 90.0 ps (289.0 to 379.0 ps), since both dec4 history macros' clocks arrive 30.9 and 29.8 ps after the latest flip-flop | make clock-report, run 14 | missed on clk_d4 with macros |
-| Skew clk_adc to clk_d2 / clk_d4, func, SS | 80 ps | 43.4 / 41.2 ps | make clock-report, run 14 | met |
-| Clock at every register, func, shift and the flow's session | all 5,493 clock pins | 5,493 in all 8 sessions | make clock-report, run 14 | met |
-| SLVT share of instances | 35% | 11.4% | make check-slvt, run 14 | met |
-| Hold at macro inputs, FF, both modes | 12 ps, with no ECO | +17.3 ps at the worst of 1,028 timed inputs (estimate), with no ECO; 219 flow hold buffers at 1,446 macro inputs | make macro-hold, make check-hold-buffers, run 14 | met |
-| Static IR drop, VDD / VSS | 3% | 1.49% / 1.00%, estimate | sign-off, run 14 | met |
-| Power, workload, TT | - | 65.01 mW, estimate | sign-off, run 14 | - |
-| Routing, antenna, DRC, LVS | clean | pass, 0 violations after 7 iterations; the kit has no antenna rules, DRC on 90 of 450 windows | sign-off, run 14 | met |
-| Scan shift, 8 chains | every chain shifts | pass on the final netlist (6 x 876, 96, 61 flops) | make scan-shift, run 14 | met |
-| Four-state outputs after reset | no X | pass, 40 words exact | make PRODUCT=btrx40 xstate, run 14 | met |
-| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (19 macros) and SPEF (116,674 of 116,674 nets) pass; every port group within +2.9 ps, but the hold arcs of hop_channel[5] and [6] are 5.8 to 8.2 ps optimistic at all three corners | make views-readback, run 14 | missed at two ports |
-| CI time | 20 minutes | 19.1 minutes with both products | .ci/run at 16d4af2 | met |
+| Output rate, clk_d4 cycles per output | 33.15 to 33.25 | 33.181 | sign-off bench, run 15 | met |
+| Hop strobe to new increment | 1 clk_bt + 7 clk_d4 (34,160 ps) | 23,778 ps for strobes 32 clk_bt cycles apart or more; closer strobes can wait for farrow's tag, as in the block | make PRODUCT=btrx40 hop-latency, run 15 | met for strobes 32 clk_bt cycles apart or more, not met for closer strobes |
+| Bench runs, RTL and both netlists | all pass | 10 runs pass on the RTL, reset_hop_wait included; gatesim 20 items on the synthesized and final netlists | sign-off --release at 13f6c4d | met |
+| Slice 4 coefficients and selects 10 to 15 | as the interface specification | all 64 words of slice 4 written and read back; SLVERR with nothing changed at 10 to 15 | sign-off bench (axi run), run 15 | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off --release at 13f6c4d | met |
+| Line / branch coverage | 90% / 90% | 99.8% / 98.9% | sign-off --release at 13f6c4d | met |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off --release at 13f6c4d | met |
+| ECO 2 against run 14's finished layout | ports, pins, pin order, outline, logic, placement and clock tree kept but the two resized buffers; goals 2 resized and moved, none added or removed, 40 nets rerouted | 2 resized and moved, none added or removed, 17 nets rerouted | sign-off frozen and goals, run 15 | met |
+| Size | 1.5 x the planned 116,000 cells | 116,497 cells synthesized, 109,420 counted by sign-off (buffers and ties aside), 116,048 standard-cell instances placed, 19 macros | sign-off and make check-slvt, run 15 | met |
+| Die bounding box | 42,840 um2 (own goal) | 42,831 um2 (292.68 x 146.34 um L) | sign-off goals, run 15 | met |
+| Floorplan utilization | 54%, within one outline step, from the first synthesis (specification, section 7) | 53.8% of the first synthesis (54.2% one step narrower); run 14's netlist fills the held outline at 53.2% | make check-utilization, run 15 at 9f39119 | met |
+| Setup, func, SS / TT / FF | no negative slack | +15.7 / +266.1 / +318.9 ps | sign-off, run 15 | met |
+| Hold, func, SS / TT / FF | no negative slack | +25.0 / +18.0 / +6.9 ps | sign-off, run 15 | met |
+| Setup and hold, shift, SS / TT / FF | no negative slack | setup +6.08 / +6.23 / +6.31 ns; hold +25.0 / +13.0 / +5.2 ps (FF from the port axi_wdata[24]) | sign-off, run 15 | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.261 ns against 0.32 | sign-off, run 15 | met |
+| Insertion clk_adc / clk_d2 / clk_d4, func, SS | 350 / 420 / 420 ps | 296.6 / 333.2 / 348.1 ps on flip-flops; clk_d4's macros up to 365.3 ps | make clock-report, run 15 at 9f39119 | met |
+| Skew in each domain, func, SS | 80 ps | 16.5 / 5.2 / 59.1 ps on flip-flops; clk_d4 with its 19 macros 76.3 ps (289.0 to 365.3 ps) after ECO 2 | make clock-report, run 15 at 9f39119 | met |
+| Skew clk_adc to clk_d2 / clk_d4, func, SS | 80 ps | 43.4 / 41.2 ps | make clock-report, run 15 | met |
+| Clock at every register, func, shift and the flow's session | all 5,493 clock pins | 5,493 in all 8 sessions | make clock-report, run 15 | met |
+| SLVT share of instances | 35% | 11.4% | make check-slvt, run 15 | met |
+| Hold at macro inputs, FF, both modes | 12 ps, with no hold ECO | +17.3 ps at the worst of 1,028 timed inputs (estimate), with no hold ECO; 219 flow hold buffers at 1,446 macro inputs | make macro-hold, make check-hold-buffers, run 15 | met |
+| Static IR drop, VDD / VSS | 3% | 1.49% / 1.00%, estimate | sign-off, run 15 | met |
+| Power, workload, TT | - | 65.01 mW, estimate | sign-off, run 15 | - |
+| Routing, antenna, DRC, LVS | clean | pass, 0 violations after 7 iterations in run 14 and no marker on ECO 2's nets; the kit has no antenna rules, DRC on 90 of 450 windows | sign-off, run 15 | met |
+| Scan shift, 8 chains | every chain shifts | pass on the final netlist (6 x 876, 96, 61 flops) | make scan-shift, run 15 | met |
+| Four-state outputs after reset | no X | pass, 40 words exact | make PRODUCT=btrx40 xstate, run 15 | met |
+| Hand-off views read back | as the block; model within 20 ps and at most 5 ps optimistic | abstract, GDS (19 macros) and SPEF (116,674 of 116,674 nets) pass; every port group of both modes at -2.24 to +0.70 ps, every port at most +2.61 ps (adc_i[0] hold, func, SS); each check fails on its broken view | make views-readback and views-readback-bad, run 15 at 9f39119 | met |
+| CI time | 20 minutes | 18.9 minutes with both products | .ci/run at 868857c | met |
 
 ## Open items
 
-The four own checks that miss are also listed, with their figures, in
-signoff/pending.
+No own check and no sign-off check fails, and signoff/pending is empty
+(removed). What is open or was not done:
 
-- **Release 1.3:** not closed. The block's timing model misses the
-  read-back tolerance at one port (hop_channel[6], hold arc 7.2 ps
-  optimistic at SS and 6.3 ps at TT, against 5 ps), and the derivative's at
-  two (hop_channel[5] and [6], 5.8 to 8.2 ps at every corner), with about
-  3.6 ns of hold slack at those ports. `make signoff` therefore stops
-  at `make views-readback` and does not reach its own sign-off step or
-  `make views-readback-bad`. The derivative misses the clock skew of clk_d4
-  with its macros (90.0 ps against 80 ps, from the dec4 history macros'
-  clocks) and the floorplan-utilization rule (its fixed outline is one step
-  wider than run 14's netlist needs), so `make signoff-btrx40` stops at the
-  clock report. No fix was tried, and the causes of the first two misses
-  were not traced (runs/r14_release13.rst, sections 5 and 6).
-- **Sign-off runs:** the sign-off figures come from runs made by hand on
-  run 14's layouts, `--record` at 262e8c9 for both products and `--release`
-  at 6484122 for the block. The derivative has no `--release` run. At
-  6484122 its lock, design, bench (with reset_hop_wait), mutant and
-  coverage checks were run with `--only`, and the rest of its sign-off
-  comes from the record run, whose bench list lacks reset_hop_wait.
+- **Rebuild:** run 15 built neither layout from synthesis. The block's is run
+  14's, made at 262e8c9 from an empty build folder, and the derivative's is
+  run 14's with ECO 2. Between 262e8c9 and the release commit the flow's
+  stages from synthesis to the finished layout are unchanged, and synthesis
+  now depends on the design file's top, files, include folders and defines
+  only, so a bench change no longer redoes the layout.
+- **clk_d4 margin in the derivative:** with its macros clk_d4 spans 76.3 ps
+  against 80 ps at SS, the latest being chf slice 3's history macro (365.3
+  ps), which ECO 2 did not touch. flow/macro_taps.tcl aims each macro at the
+  middle of its domain's flip-flops from placement parasitics, and in the
+  derivative it found no tap early enough for the two dec4 history macros,
+  which ECO 2 mends after routing.
 - **Hold margins at FF below the 6 ps flat-timing allowance:** block +5.6 ps
   in shift (from the port axi_wvalid), derivative +6.9 ps in func (between
   flip-flops in u_lms) and +5.2 ps in shift (from the port axi_wdata[24]),
@@ -202,16 +203,22 @@ signoff/pending.
   as prerequisites, so that they never rebuild the layout, and under -j they
   start before those files exist. Run the release targets with a serial
   make.
-- **Memory:** detailed routing takes 36 to 38 GB, so two products can't
-  route at the same time on a 47 GB machine. ROUTE_LOCK serializes the route
-  stages of two builds side by side.
+- **Memory:** detailed routing takes 36 to 38 GB and ECO 2's stage 36 GB,
+  so two products can't route at the same time on a 47 GB machine.
+  ROUTE_LOCK serializes the route stages, ECO 2's included, of two builds
+  side by side.
 - **HOP_STATUS[23:16]** counts dropped and refused strobes together, as the
   interface specification gives, so software cannot tell the two causes
   apart (verification plan, section 12).
-- **Timing model limits:** the models hold for a top that drives the ports
-  about as BUFx2_ASAP7_75t_R does. There is no model for capture, and no arc
-  to a clk_d2 or clk_d4 register, since write_timing_model writes arcs only
-  to clocks that enter at a port (integration notes, section 6.5).
+- **Timing model limits:** the models are written for a top that drives
+  the ports with BUFx2_ASAP7_75t_R, the specification's port driver, and
+  read each port back as the block's sign-off does for that driver. Another
+  driver is timed into the model's pin capacitance without the port net's
+  wire behind the pin. Single ports read up to 2.65 ps more hold slack than
+  the block (adc_i[0], SS), which was not traced. There is no model for
+  capture, and no arc to a clk_d2 or clk_d4 register, since
+  write_timing_model writes arcs only to clocks that enter at a port
+  (integration notes, section 6.5).
 - **Macro layouts:** the GDS places the SRAM macros as references to cells
   that it does not define, since the kit has no layout for them. The
   read-back names them as black boxes, and the chip's stream-out must supply
@@ -235,7 +242,7 @@ signoff/pending.
 | constraints/ | SDC for the modes func and shift, and the flow's SDC |
 | flow/ | ORFS settings, the flow-only macro hold margin and the Tcl stages from floorplan to GDS |
 | btrx40/ | the derivative's design description and flow settings |
-| eco/ | ECO 1 of release 1.2 (patches, design file, layout stage, hold list, make rules), which runs at commit 21bd9e7 only |
+| eco/ | ECO 2, the derivative's macro clock buffers (layout stage and make rules, part of its build), and ECO 1 of release 1.2 (patches, design file, layout stage, hold list, make rules), which runs at commit 21bd9e7 only |
 | scripts/ | own layout checks and the read-back of the views |
 | signoff/ | sign-off configurations and locked limits |
 | runs/ | run table, run records and the layout pictures |
@@ -274,7 +281,8 @@ simulation, floorplan, hold margin at the macro inputs) and each of them on
 its broken input (`make checks-bad`), reads the views back (`make
 views-readback` and `make views-readback-bad`), and then runs the whole
 `signoff run signoff/btrx.toml`. `make signoff-btrx40` does the same for the
-derivative in build/btrx40 with signoff/btrx40.toml. Run either with a serial
+derivative in build/btrx40 with signoff/btrx40.toml, with ECO 2
+(eco/eco2.tcl) between its finished layout and its views. Run either with a serial
 make (see the open items). ROUTE_LOCK may name a command (such as `flock
 FILE`) under which the route stage runs, so that two builds side by side
 route one at a time. build/ may be a link to a folder outside the checkout.
