@@ -133,8 +133,8 @@ layout (run 14), the own checks' and the read-back's from `make signoff` at
 The picture is the derivative's placed database of run 14
 (build/btrx40/flow/place.odb), drawn as the block's picture is: the 19 macros
 by unit, with the five chf columns from the inside corner to the east edge,
-and the pins of each interface on the block's edges. Its routed layout of run
-14 is in runs/btrx40_layout.png; ECO 2 changes two buffers in it.
+and the pins of each interface on the block's edges. Its routed layout with
+ECO 2 (build/btrx40/eco2/eco.odb, run 15) is in runs/btrx40_layout.png.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
